@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 52300
 
 [limits]
 ir_drop_pct = 3
@@ -90,3 +90,7 @@ min = 2.0
 [[goal]]
 figure = "bench_ingest_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4330000
