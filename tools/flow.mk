@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 LAYOUT_DIR := build/pnr
 LAYOUT_NETLIST ?= build/synth/maizuru_dsp.synth.v
-LAYOUT_SDC ?= constraints/maizuru_dsp_func.sdc
+FUNC_SDC := constraints/maizuru_dsp_func.sdc
+LAYOUT_SDC ?= $(LAYOUT_DIR)/maizuru_dsp_repair.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/maizuru_dsp/base
 LAYOUT_PLACED_DEF := $(LAYOUT_DIR)/maizuru_dsp.placed.def
@@ -34,31 +35,85 @@ pnr: pnr-def pnr-check
 $(LAYOUT_VIEWS) &: flow/macro_views.py
 	python3 flow/macro_views.py --sram-dir $(SRAM_DIR) --out $(LAYOUT_DIR)/views $(SRAM_MASTERS)
 
-# The flow's stages are keyed on file dates, so its inputs are keyed on content here: a netlist or
-# constraints file that comes out the same keeps its date, and a change to any layout script or setting
-# restarts the layout from the floorplan.
+# The flow's stages are keyed on file dates, so each stage is keyed here on the content of what it reads:
+# its scripts, its settings in flow/config.mk and the database of the stage before. A stage whose key
+# changed loses its results and runs again, and so does every later stage, whose database then differs.
+# An unchanged stage gets its results touched, so that the flow takes them as they are.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(@D)
-	cmp -s $< $@ || { rm -f $(LAYOUT_RESULTS)/1_synth.odb; cp $< $@; }
+	cmp -s $< $@ || cp $< $@
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	cmp -s $< $@ || { rm -f $(LAYOUT_RESULTS)/1_synth.odb; cp $< $@; }
+	cmp -s $< $@ || cp $< $@
 
-LAYOUT_SCRIPTS := flow/config.mk $(sort $(wildcard flow/*.tcl flow/*.py)) tools/flow.mk tools/estimates.tcl
+# the flow's constraints: functional, with the scan ports and the crossings opened for hold repair
+$(LAYOUT_SDC): $(FUNC_SDC) constraints/maizuru_dsp_repair.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-.PHONY: layout-key
-layout-key:
-	mkdir -p $(LAYOUT_RESULTS)
-	cat $(LAYOUT_SCRIPTS) | sha256sum > $(LAYOUT_DIR)/scripts.key.new
-	cmp -s $(LAYOUT_DIR)/scripts.key.new $(LAYOUT_DIR)/scripts.key || rm -f $(LAYOUT_RESULTS)/1_synth.odb
-	mv $(LAYOUT_DIR)/scripts.key.new $(LAYOUT_DIR)/scripts.key
+LAYOUT_KEYS := $(LAYOUT_DIR)/keys
+empty :=
+space := $(empty) $(empty)
 
-pnr-floorplan: layout-key $(LAYOUT_VIEWS) $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+# $(1) stage, $(2) its results, $(3) files that it reads, $(4) its settings, $(5) the database and constraints
+# that it starts from
+define layout_key
+	@mkdir -p $(LAYOUT_KEYS)
+	@{ cat $(3) && grep -E '^export ($(subst $(space),|,$(strip $(4)))) ' flow/config.mk && \
+	  $(if $(5),cat $(5) | sha256sum,true); } | sha256sum > $(LAYOUT_KEYS)/$(1).new
+	@if cmp -s $(LAYOUT_KEYS)/$(1).new $(LAYOUT_KEYS)/$(1); then \
+	  touch -c $(addprefix $(LAYOUT_RESULTS)/,$(2)); echo "layout stage $(1): inputs unchanged"; \
+	else \
+	  rm -f $(addprefix $(LAYOUT_RESULTS)/,$(2)) $(LAYOUT_KEYS)/$(1); echo "layout stage $(1): inputs changed"; \
+	fi
+endef
+
+define layout_key_done
+	@mv $(LAYOUT_KEYS)/$(1).new $(LAYOUT_KEYS)/$(1)
+endef
+
+FLOORPLAN_RESULTS := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
+  2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
+FLOORPLAN_FILES := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_VIEWS) \
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SETTINGS := DESIGN_NAME DESIGN_NICKNAME PLATFORM CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LIBS \
+  ADDITIONAL_LEFS ADDITIONAL_GDS CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_AREA TARGET_UTILIZATION \
+  UTILIZATION_TOLERANCE CORE_AREA DIE_AREA FOOTPRINT_TCL MACRO_PLACEMENT_TCL MACRO_CHANNEL MACRO_HALO NORTH_BAND \
+  STREAM_BAND MACRO_TOP_PITCH MACRO_TOP_OFFSET IO_CONSTRAINTS SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH \
+  WEST_PIN_PITCH TAPCELL_TCL PDN_TCL STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_PITCH MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POST_FLOORPLAN_TCL
+PLACE_RESULTS := 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+  3_5_place_dp.odb 3_place.odb 3_place.sdc
+PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl
+PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL \
+  PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN
+CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
+CTS_FILES := flow/cts.tcl flow/cts_repair.tcl tools/estimates.tcl
+CTS_SETTINGS := SLOW_RCX_RULES FAST_RCX_RULES PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
+  HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
+GRT_RESULTS := 5_1_grt.odb 5_1_grt.sdc
+GRT_FILES := flow/route.tcl flow/antennas.tcl
+GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL MET1_ADJUSTMENT MET2_ADJUSTMENT MET3_ADJUSTMENT MET4_ADJUSTMENT \
+  POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
+ROUTE_RESULTS := 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+ROUTE_FILES := flow/antenna_check.tcl
+ROUTE_SETTINGS := POST_DETAIL_ROUTE_TCL
+FINAL_RESULTS := 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final_slow.spef \
+  6_final_fast.spef
+FINAL_FILES := flow/final_timing.tcl
+FINAL_SETTINGS := SLOW_RCX_RULES FAST_RCX_RULES POST_FINAL_REPORT_TCL
+
+pnr-floorplan: $(LAYOUT_VIEWS) $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call layout_key,floorplan,$(FLOORPLAN_RESULTS),$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS),)
 	$(LAYOUT_FLOW) floorplan
+	$(call layout_key_done,floorplan)
 
 pnr-place: pnr-floorplan
+	$(call layout_key,place,$(PLACE_RESULTS),$(PLACE_FILES),$(PLACE_SETTINGS),$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc)
 	$(LAYOUT_FLOW) place
+	$(call layout_key_done,place)
 
 $(LAYOUT_PLACED_DEF): pnr-place
 	ODB_FILE=$(abspath $(LAYOUT_RESULTS))/3_place.odb DEF_FILE=$(abspath $@) \
@@ -68,7 +123,7 @@ pnr-def: $(LAYOUT_PLACED_DEF)
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(LAYOUT_VIEWS))
-LAYOUT_CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SDC=$(LAYOUT_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
+LAYOUT_CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SDC=$(FUNC_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(filter %.lib,$(LAYOUT_VIEWS))"
 
@@ -108,17 +163,25 @@ LAYOUT_ROUTED_IMAGE := $(LAYOUT_DIR)/maizuru_dsp.routed.png
 PYTHON_EXE ?= python3
 
 pnr-cts: pnr-place
+	$(call layout_key,cts,$(CTS_RESULTS),$(CTS_FILES),$(CTS_SETTINGS),$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc)
 	$(LAYOUT_ROUTE_FLOW) cts
+	$(call layout_key_done,cts)
 
 pnr-grt: pnr-cts
+	$(call layout_key,grt,$(GRT_RESULTS),$(GRT_FILES),$(GRT_SETTINGS),$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc)
 	$(LAYOUT_ROUTE_FLOW) grt
+	$(call layout_key_done,grt)
 
 pnr-route: pnr-grt
+	$(call layout_key,route,$(ROUTE_RESULTS),$(ROUTE_FILES),$(ROUTE_SETTINGS),$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc)
 	$(LAYOUT_ROUTE_FLOW) route
+	$(call layout_key_done,route)
 
 # the final DEF is the one that the flow writes from the routed and filled database
 pnr-final: pnr-route
+	$(call layout_key,final,$(FINAL_RESULTS),$(FINAL_FILES),$(FINAL_SETTINGS),$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc)
 	$(LAYOUT_ROUTE_FLOW) $(abspath $(LAYOUT_LOGS))/6_report.log
+	$(call layout_key_done,final)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 
 # KLayout streams the DEF with the cells' and macros' GDS, then pin shapes get drawn metal under them
@@ -136,7 +199,7 @@ pnr-routed-image: pnr-final
 
 # skew and insertion delay of each clock on the routed design, extracted as sign-off does
 CLOCK_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-CLOCK_REPORT_ENV = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_SDC=$(LAYOUT_SDC) \
+CLOCK_REPORT_ENV = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_SDC=$(FUNC_SDC) \
   CLOCK_SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(filter %.lib,$(LAYOUT_VIEWS))" \
   CLOCK_FAST_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \

@@ -20,7 +20,7 @@ export SPARE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SCAN_SRAM_LEFS)
 SPARE_REPORT = laypnr -exit -threads 4 checks/spare_report.tcl
 
-.PHONY: scan-shift spare-report scan-cases
+.PHONY: scan-shift spare-report scan-cases spare-map-cases
 
 $(SCAN_DIR)/maizuru_dsp.placed.v: $(SCAN_ODB)
 	mkdir -p $(@D)
@@ -37,3 +37,7 @@ spare-report:
 scan-cases:
 	checks/scan_shift/run tests/cases/scan_shift_broken.v $(SCAN_DIR)/case_shift | grep 'chain 2 does not shift'
 	SPARE_DEF=tests/cases/spare_sparse.def $(SPARE_REPORT) | grep 'from its nearest neighbour, over'
+
+# the A1 mapping must fail where a part asks for more spares than stand near it
+spare-map-cases:
+	SPARE_DEF=$(SPARE_DEF) SPARE_A1_PARTS=tests/cases/spare_a1_parts_short.tcl $(SPARE_REPORT) | grep 'um away, over 300 um'
