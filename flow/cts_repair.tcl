@@ -136,26 +136,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# scan ports free for repair
-# The functional constraints hold scan_en and scan_in at 0, which hides the scan_en tree from slew repair
-# and kept the flow's port buffers off scan_in. Shift mode times both, so the rest of the flow leaves them
-# free, and scan_in gets its buffers here. They are delay cells, because the flow repairs hold in
-# functional mode only and the path from scan_in to the first flop of a chain missed hold in shift mode
-# at the fast corner by 9 ps with a plain buffer; shift mode gives the path 20 ns of setup.
-unset_case_analysis [get_ports {scan_en scan_in[*]}]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-foreach port [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> index]} {
-    continue
-  }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-    -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index \
-    -location [list [expr {double([$core xMin]) / $dbu + 5}] $y]]
-  set_dont_touch $buffer
-}
 estimate_parasitics -placement
 
 # macro clock pins onto the register tree
