@@ -26,7 +26,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIB_FILES)
 export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 
-# outline: 5007 sites by 677 rows, 45% at THREADS = 6 (242,714 um2 of cells and 1,666,708 um2 of macros)
+# outline, frozen at RTL freeze: 5007 sites by 677 rows, 45% at THREADS = 6 (242,714 um2 of cells and
+# 1,666,708 um2 of macros at the first synthesis)
 export CORE_WIDTH = 2303.22
 export CORE_HEIGHT = 1841.44
 export CORE_MARGIN_X = 10.12

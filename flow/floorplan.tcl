@@ -19,16 +19,6 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 utl::report [format "utilization at start %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
 
-# outline that gives the target at 1.25:1, for when the netlist has moved
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set target_area [expr {($cell_area + $macro_area) * 100.0 / $::env(TARGET_UTILIZATION)}]
-set target_sites [expr {round(sqrt($target_area * 1.25) / $site_width)}]
-set target_rows [expr {round(sqrt($target_area / 1.25) / $row_height)}]
-utl::report [format "outline for %s%%: %d sites by %d rows, %.2f by %.2f um" $::env(TARGET_UTILIZATION) \
-  $target_sites $target_rows [expr {$target_sites * $site_width}] [expr {$target_rows * $row_height}]]
-
 # constraints must match the netlist
 # They are read once more under capture, because the flow's own copy has already dropped what matched nothing.
 utl::teeStringBegin
