@@ -5,6 +5,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/a1.mk
+include tools/unit_counts.mk
 include model/murphi/model.mk
 
 .PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-layout ci-equiv ci-early \
@@ -48,6 +49,8 @@ ci-equiv: equiv equiv-placed-ci
 ci-early: early
 
 ci-placed-check: pnr-check pnr-check-cases
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_PLACED_DEF)
+	$(MAKE) --no-print-directory spare-map-cases SPARE_DEF=$(LAYOUT_PLACED_DEF)
 
 ci-own-cases: scan-cases xcheck-rtl xcheck-cases
 
@@ -79,6 +82,7 @@ signoff-scan-shift:
 signoff-xcheck: xcheck-rtl xcheck-netlist
 
 signoff-spares:
-	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_FINAL_DEF)
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_FINAL_DEF) SPARE_MAP=$(abspath $(LAYOUT_DIR))/a1_spare_map.txt
+	$(MAKE) --no-print-directory spare-map-cases SPARE_DEF=$(LAYOUT_FINAL_DEF)
 
 signoff-clocks: clock-report

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+  if {[regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} {
     set spare_area [expr {$spare_area + $area}]
     dict lappend groups $group $inst
   }
@@ -95,9 +95,14 @@ dict for {group insts} $groups {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lappend centres [list $group $x $y]
-  set expected {core_clk core_clk}
-  if {$y * $dbu < $band_top} {
-    set expected {core_clk fab_clk}
+  # numbered groups have two flops, and one on each clock in the stream band; an A1 part's flops are on core_clk
+  if {[string is integer $group]} {
+    set expected {core_clk core_clk}
+    if {$y * $dbu < $band_top} {
+      set expected {core_clk fab_clk}
+    }
+  } else {
+    set expected [lrepeat [llength $clocks] core_clk]
   }
   if {[lsort $clocks] ne $expected} {
     lappend failures "group $group: flops on [join [lsort $clocks] {, }], not [join $expected {, }]"
@@ -125,12 +130,14 @@ foreach centre $centres {
   }
 }
 
-# reach: every other cell has a group within the pitch
+# reach: every other cell has a group within 150 um, about half the diagonal of a 200 um grid cell
 set pitch 200.0
+set reach 150.0
 set farthest 0.0
 set farthest_cell {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+  if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]
+      || [regexp {__(fill|decap|tapvpwrvgnd|diode)} [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -156,11 +163,124 @@ puts [format "spare report: widest spacing to a neighbour %.1f um (group %s), fa
 if {[dict size $groups] > 1 && $widest > $pitch} {
   lappend failures [format "group %s is %.1f um from its nearest neighbour, over %.0f um" $widest_group $widest $pitch]
 }
-if {$farthest > $pitch} {
-  lappend failures [format "%s is %.1f um from the nearest group, over %.0f um" $farthest_cell $farthest $pitch]
+if {$farthest > $reach} {
+  lappend failures [format "%s is %.1f um from the nearest group, over %.0f um" $farthest_cell $farthest $reach]
 }
 if {$share < 1.5 || $share > 2.5} {
   lappend failures [format "spares take %.2f %% of the cell area, outside 1.5 to 2.5 %%" $share]
+}
+
+# contents by type
+set types {}
+dict for {group insts} $groups {
+  foreach inst $insts {
+    dict incr types [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
+  }
+}
+puts "spare report: cells by type: [join [lmap {type count} [lsort -stride 2 $types] {list $type $count}] {, }]"
+
+# A1 mapping: each cell of a part on the nearest free spare of its type, its own group first
+# A part's place is the mean of the cells on its hook nets. Flops must be on an ungated core_clk leaf.
+set parts_file [expr {[info exists ::env(SPARE_A1_PARTS)] ? $::env(SPARE_A1_PARTS) :
+  [file join [file dirname [info script]] .. eco a1 parts.tcl]}]
+source $parts_file
+set map_limit 300.0
+set taken {}
+set map_lines {}
+# own group first, then the spare named for the cell, then the nearest
+proc rank_before {rank other} {
+  foreach a $rank b $other {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+proc spare_place {inst} {
+  upvar dbu dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+dict for {part entry} $a1_parts {
+  set xs {}
+  set ys {}
+  foreach name [dict get $entry hooks] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend failures "A1 part $part: no hook net $name"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [spare_place [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set part_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set part_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  puts [format "spare report: A1 part %s at (%.0f, %.0f) um" $part $part_x $part_y]
+  foreach {cell type} [dict get $entry cells] {
+    set best {}
+    dict for {group insts} $groups {
+      foreach inst $insts {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$type" || [dict exists $taken [$inst getName]]} {
+          continue
+        }
+        if {[regexp {^sdf} $type]} {
+          lassign [clock_of [[$inst findITerm CLK] getNet]] clock gated
+          if {$clock ne "core_clk" || $gated} {
+            continue
+          }
+        }
+        lassign [spare_place $inst] x y
+        set distance [expr {abs($x - $part_x) + abs($y - $part_y)}]
+        set rank [list [expr {$group ne $part}] [expr {[$inst getName] ne "spare_${part}_$cell"}] $distance]
+        if {$best eq "" || [rank_before $rank [lindex $best 0]]} {
+          set best [list $rank $inst $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend failures "A1 part $part: no spare $type left for $cell"
+      continue
+    }
+    lassign $best rank inst distance
+    dict set taken [$inst getName] 1
+    lappend map_lines [format "%-7s %-10s %-9s %-26s %6.1f" $part $cell $type [$inst getName] $distance]
+    if {$distance > $map_limit} {
+      lappend failures [format "A1 part %s: %s on %s is %.0f um away, over %.0f um" $part $cell [$inst getName] \
+        $distance $map_limit]
+    }
+  }
+  # the revision bit takes a tie-high output
+  if {$part eq "flags"} {
+    set best {}
+    dict for {group insts} $groups {
+      foreach inst $insts {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+          lassign [spare_place $inst] x y
+          set distance [expr {abs($x - $part_x) + abs($y - $part_y)}]
+          if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $inst $distance]
+          }
+        }
+      }
+    }
+    lassign $best inst distance
+    lappend map_lines [format "%-7s %-10s %-9s %-26s %6.1f" $part tie_high conb_1/HI [$inst getName] $distance]
+  }
+}
+puts "spare report: A1 mapping (part, cell, type, spare, Manhattan distance in um from the part's hooks)"
+foreach line $map_lines {
+  puts "spare report:   $line"
+}
+if {[info exists ::env(SPARE_MAP)]} {
+  set out [open $::env(SPARE_MAP) w]
+  puts $out [join $map_lines \n]
+  close $out
 }
 
 foreach failure $failures {

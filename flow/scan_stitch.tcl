@@ -227,15 +227,15 @@ while {[llength $nets] > 0} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} {
+    if {[regexp {__(clk)?(bufinv|bufbuf|invlp|buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} {
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} {
-        lappend nets $output [expr {$inverted ^ ($kind eq "inv")}]
+        lappend nets $output [expr {$inverted ^ ($kind ni {buf bufbuf})}]
       }
       odb::dbInst_destroy $inst
       incr removed
     } elseif {$inverted} {
-      error "scan stitch: [$inst getName] takes scan_en inverted"
+      error "scan stitch: [$inst getName] ([[$inst getMaster] getName]) takes scan_en inverted"
     } else {
       lappend loads $iterm
     }

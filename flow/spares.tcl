@@ -73,13 +73,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# a group fills three rows about 24 um wide
+# groups are 24 um wide, as many rows as their cells need
 set group_width [expr {24 * $dbu}]
-set group_rows 3
 
-# south-west corner of the free group site nearest a point, within a box around it
-proc nearest_site {x y reach_x reach_y} {
-  upvar core core row_height row_height site_width site_width group_width group_width group_rows group_rows
+# south-west corner of the free site nearest a point for a group of some rows, within a box around it
+proc nearest_site {x y reach_x reach_y rows} {
+  upvar core core row_height row_height site_width site_width group_width group_width
   upvar row_spans row_spans hard_blockages hard_blockages dbu dbu
   set step [expr {10 * $dbu}]
   set candidates {}
@@ -90,13 +89,13 @@ proc nearest_site {x y reach_x reach_y} {
   }
   foreach candidate [lsort -real -index 0 $candidates] {
     lassign $candidate distance cx cy
-    set row [expr {int(floor(double($cy - [$core yMin]) / $row_height)) - $group_rows / 2}]
+    set row [expr {int(floor(double($cy - [$core yMin]) / $row_height)) - $rows / 2}]
     set left [expr {[$core xMin] + (($cx - $group_width / 2 - [$core xMin]) / $site_width) * $site_width}]
     set right [expr {$left + $group_width}]
     set bottom [expr {[$core yMin] + $row * $row_height}]
-    set top [expr {$bottom + $group_rows * $row_height}]
+    set top [expr {$bottom + $rows * $row_height}]
     set free 1
-    for {set index $row} {$index < $row + $group_rows && $free} {incr index} {
+    for {set index $row} {$index < $row + $rows && $free} {incr index} {
       set free 0
       if {[dict exists $row_spans $index]} {
         foreach span [dict get $row_spans $index] {
@@ -113,24 +112,17 @@ proc nearest_site {x y reach_x reach_y} {
       }
     }
     if {$free} {
-      return [list $left $bottom]
+      return [list $left $bottom [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
     }
   }
   return {}
 }
 
-proc centre {site} {
-  upvar group_width group_width group_rows group_rows row_height row_height
-  list [expr {[lindex $site 0] + $group_width / 2}] [expr {[lindex $site 1] + $group_rows * $row_height / 2}]
-}
-
-# distance and centre of the site nearest another
 proc nearest_neighbour {site sites} {
-  upvar group_width group_width group_rows group_rows row_height row_height
-  lassign [centre $site] x y
+  lassign $site left bottom x y
   set nearest {}
   foreach other $sites {
-    lassign [centre $other] other_x other_y
+    lassign $other other_left other_bottom other_x other_y
     set distance [expr {hypot($other_x - $x, $other_y - $y)}]
     if {$other ne $site && ($nearest eq "" || $distance < [lindex $nearest 0])} {
       set nearest [list $distance $other_x $other_y]
@@ -139,114 +131,198 @@ proc nearest_neighbour {site sites} {
   return $nearest
 }
 
-# a site in every cell of a grid whose pitch stays 5 um under the 200 um allowed, for the legalizer's moves
+# macro rows and the bands between them, edges a halo away from the macros
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set bands {}
+set band_bottom [$core yMin]
+foreach bottom [lsort -integer [dict keys $macro_rows]] {
+  set row_top [tcl::mathfunc::max {*}[lmap macro [dict get $macro_rows $bottom] {lindex $macro 2}]]
+  lappend bands [list $band_bottom [expr {$bottom - $halo}] $bottom $row_top]
+  set band_bottom [expr {$row_top + $halo}]
+}
+lappend bands [list $band_bottom [$core yMax] {} {}]
+
+# a grid over each band whose pitch stays 5 um under the 200 um allowed, for the legalizer's moves
 set limit [expr {195 * $dbu}]
 set columns [expr {int(ceil(double([$core dx]) / $limit))}]
-set rows [expr {int(ceil(double([$core dy]) / $limit))}]
 set pitch_x [expr {[$core dx] / $columns}]
-set pitch_y [expr {[$core dy] / $rows}]
-set sites {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set site [nearest_site [expr {[$core xMin] + $column * $pitch_x + $pitch_x / 2}] \
-      [expr {[$core yMin] + $row * $pitch_y + $pitch_y / 2}] [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]]
-    if {$site ne ""} {
-      lappend sites $site
+set centres {}
+set band_rows {}
+foreach band $bands {
+  lassign $band y0 y1
+  set rows [expr {max(1, int(ceil(double($y1 - $y0) / $limit)))}]
+  set pitch_y [expr {($y1 - $y0) / $rows}]
+  set ys {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$y0 + $row * $pitch_y + $pitch_y / 2}]
+    lappend ys $y
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend centres [list band [expr {[$core xMin] + $column * $pitch_x + $pitch_x / 2}] $y \
+        [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]]
+    }
+  }
+  lappend band_rows $ys
+}
+
+# a column of groups along each channel between macros and at the row ends, spaced evenly between the
+# nearest grid rows below and above
+set index 0
+foreach bottom [lsort -integer [dict keys $macro_rows]] {
+  set below [lindex [lindex $band_rows $index] end]
+  set above [lindex [lindex $band_rows $index+1] 0]
+  incr index
+  set span [expr {$above - $below}]
+  set count [expr {int(ceil(double($span) / $limit)) - 1}]
+  set edges [list [$core xMin]]
+  foreach macro [lsort -integer -index 0 [dict get $macro_rows $bottom]] {
+    lappend edges [expr {[lindex $macro 0] - $halo}] [expr {[lindex $macro 1] + $halo}]
+  }
+  lappend edges [$core xMax]
+  foreach {x0 x1} $edges {
+    if {$x1 - $x0 < $group_width} {
+      continue
+    }
+    for {set step 1} {$step <= $count} {incr step} {
+      lappend centres [list channel [expr {($x0 + $x1) / 2}] [expr {$below + $step * $span / ($count + 1)}] \
+        [expr {($x1 - $x0 - $group_width) / 2}] [expr {$span / ($count + 1) / 2}]]
     }
   }
 }
-set grid_sites [llength $sites]
 
-# where macros pushed a site away, a further one goes halfway to its nearest neighbour
-while {1} {
-  set widest {}
-  foreach site $sites {
-    set nearest [nearest_neighbour $site $sites]
-    if {$nearest ne "" && [lindex $nearest 0] > $limit && ($widest eq "" || [lindex $nearest 0] > [lindex $widest 0])} {
-      set widest [list {*}$nearest {*}[centre $site]]
+# cells of a group: two scan flops, a tie cell, and gates by where the group stands
+# The bands hold the logic and get the wider mix. Channels and the north band hold buffers and ties.
+set band_gates {nand2_1 nor2_1 inv_1 a21oi_1}
+set channel_gates {nand2_1 inv_1}
+set groups {}
+set group 0
+foreach centre $centres {
+  lassign $centre kind x y reach_x reach_y
+  set gates $channel_gates
+  if {$kind eq "band" && $y < [lindex $bands end 0]} {
+    set gates $band_gates
+  }
+  set cells [list flop0 sdfxtp_1 flop1 sdfxtp_1]
+  set index 2
+  foreach gate $gates {
+    lappend cells [regsub {_[0-9]+$} $gate ""]_$index $gate
+    incr index
+  }
+  lappend groups [list $group $x $y $reach_x $reach_y $cells]
+  incr group
+}
+
+# groups of the A1 parts that need flops, beside the cells of their hooks
+# Each holds the part's cells and an inverter, a NAND2 and a NOR2 in reserve.
+source [file join [file dirname [info script]] .. eco a1 parts.tcl]
+set hook_places {}
+dict for {part entry} $a1_parts {
+  set xs {}
+  set ys {}
+  foreach name [dict get $entry hooks] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "spares: no net $name for the A1 part $part"
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  if {$widest eq ""} {
-    break
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict set hook_places $part [list $x $y]
+  if {"sdfxtp_1" ni [dict values [dict get $entry cells]]} {
+    continue
   }
-  lassign $widest distance x0 y0 x1 y1
-  set site [nearest_site [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}] \
-    [expr {round($distance / 4)}] [expr {round($distance / 4)}]]
-  if {$site eq "" || $site in $sites} {
-    puts "spares: no site between ([expr {$x0 / $dbu}], [expr {$y0 / $dbu}]) and ([expr {$x1 / $dbu}], [expr {$y1 / $dbu}]) um"
-    break
+  set cells [list {*}[dict get $entry cells] reserve_inv inv_1 reserve_nand2 nand2_1 reserve_nor2 nor2_1]
+  lappend groups [list $part $x $y [expr {100 * $dbu}] [expr {100 * $dbu}] $cells]
+}
+
+# build and place
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set sites {}
+set band_groups 0
+foreach entry $groups {
+  lassign $entry group x y reach_x reach_y cells
+  set width 0
+  foreach {name master} $cells {
+    incr width [[$db findMaster sky130_fd_sc_hd__$master] getWidth]
+  }
+  incr width [$tie_master getWidth]
+  set rows [expr {int(ceil(double($width) / ($group_width - 4 * $site_width)))}]
+  set site [nearest_site $x $y $reach_x $reach_y $rows]
+  if {$site eq ""} {
+    puts [format "spares: no site for group %s near (%.0f, %.0f) um" $group [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    continue
   }
   lappend sites $site
-}
+  lassign $site left bottom x y
 
-# two scan flops and nine gates with their inputs tied low. The gates and the tie cell are kept from
-# optimization, but the flops are not, because the clock tree builder stops at a dont_touch sink.
-set gate_masters {nand2_1 nand2_1 nor2_1 nor2_1 inv_1 inv_1 mux2_1 a21oi_1 xor2_1}
-set group 0
-set band_groups 0
-foreach site $sites {
-  lassign [centre $site] x y
   set clocks {core_clk core_clk}
-  if {$y < $band_top} {
+  if {$y < $band_top && [string is integer $group]} {
     set clocks {core_clk fab_clk}
     incr band_groups
   }
-  set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_${group}_tie]
+  set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
   set tie_net [odb::dbNet_create $block spare_${group}_tie_lo]
   [$tie findITerm LO] connect $tie_net
 
-  set cells {}
-  set index 0
-  foreach clock $clocks {
-    set flop [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfxtp_1] spare_${group}_flop$index]
-    set leaf {}
-    foreach candidate $leaves {
-      lassign $candidate net leaf_clock leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_clock eq $clock && ($leaf eq "" || $distance < [lindex $leaf 1])} {
-        set leaf [list $net $distance]
+  set placed {}
+  set flops 0
+  foreach {name master} $cells {
+    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] spare_${group}_$name]
+    if {[regexp {^sdf} $master]} {
+      set clock [lindex $clocks [expr {min($flops, 1)}]]
+      incr flops
+      set leaf {}
+      foreach candidate $leaves {
+        lassign $candidate net leaf_clock leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_clock eq $clock && ($leaf eq "" || $distance < [lindex $leaf 1])} {
+          set leaf [list $net $distance]
+        }
       }
-    }
-    if {$leaf eq ""} {
-      error "spares: no ungated $clock leaf for group $group"
-    }
-    [$flop findITerm CLK] connect [lindex $leaf 0]
-    [$flop findITerm D] connect $tie_net
-    [$flop findITerm SCE] connect $scan_en
-    lappend cells $flop
-    incr index
-  }
-
-  foreach master $gate_masters {
-    set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] \
-      spare_${group}_[regsub {_[0-9]+$} $master ""]_$index]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
+      if {$leaf eq ""} {
+        error "spares: no ungated $clock leaf for group $group"
       }
+      [$inst findITerm CLK] connect [lindex $leaf 0]
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SCE] connect $scan_en
+    } else {
+      # the flops stay free of dont_touch, because the clock tree builder stops at such a sink
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
     }
-    $gate setDoNotTouch 1
-    lappend cells $gate
-    incr index
+    lappend placed $inst
   }
   $tie setDoNotTouch 1
   $tie_net setDoNotTouch 1
-  lappend cells $tie
+  lappend placed $tie
 
-  lassign $site left bottom
   set cursor_x $left
   set cursor_y $bottom
-  foreach cell $cells {
-    set width [[$cell getMaster] getWidth]
+  foreach inst $placed {
+    set width [[$inst getMaster] getWidth]
     if {$cursor_x + $width > $left + $group_width} {
       set cursor_x $left
       incr cursor_y $row_height
     }
-    $cell setLocation $cursor_x $cursor_y
-    $cell setPlacementStatus PLACED
+    $inst setLocation $cursor_x $cursor_y
+    $inst setPlacementStatus PLACED
     incr cursor_x $width
   }
-  incr group
 }
 
 # report
@@ -267,7 +343,11 @@ set widest 0.0
 foreach site [expr {[llength $sites] > 1 ? $sites : {}}] {
   set widest [expr {max($widest, [lindex [nearest_neighbour $site $sites] 0] / $dbu)}]
 }
-puts [format "spares: %d groups (%d on the grid, %d in the stream band), grid %d x %d at %.1f x %.1f um" \
-  $group $grid_sites $band_groups $columns $rows [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}]]
+puts [format "spares: %d groups (%d with a fab_clk flop), grid of %d columns at %.1f um" \
+  [llength $sites] $band_groups $columns [expr {double($pitch_x) / $dbu}]]
+dict for {part place} $hook_places {
+  puts [format "spares: A1 part %s joins its hooks near (%.0f, %.0f) um" $part \
+    [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]]
+}
 puts [format "spares: widest spacing to a neighbour %.1f um" $widest]
 puts [format "spares: %.0f um2 of %.0f um2 cell area, %.2f %%" $spare_area $cell_area [expr {100 * $spare_area / $cell_area}]]
