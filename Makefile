@@ -6,6 +6,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 include tools/a1.mk
 include tools/unit_counts.mk
+include tools/bench_threads.mk
 include model/murphi/model.mk
 
 .PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-layout ci-equiv ci-early \
@@ -28,7 +29,7 @@ equiv-placed-ci: placed-netlist
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(abspath $(SCAN_DIR)/maizuru_dsp.placed.v)
 
 # CI: every step runs, and the count closes the log
-CI_STEPS := ci-function ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
+CI_STEPS := ci-function ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -41,6 +42,9 @@ ci:
 	test $$failed -eq 0
 
 ci-function: function
+
+# the testbench at four and five threads, and its check on a wrong count
+ci-threads: bench-threads bench-threads-cases
 
 ci-layout: synth pnr-def
 

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module maizuru_tb;
+module maizuru_tb #(
+  parameter int THREADS = 6
+);
   import maizuru_model_pkg::*;
   import maizuru_asm_pkg::*;
   import maizuru_tb_pkg::*;
@@ -22,8 +24,10 @@ module maizuru_tb;
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
 
-  // thread_event is wider than any build; bits at and above THREADS are not used
+  // thread_event is widened to eight bits, and the bits at and above THREADS read zero
   wire [MAX_THREADS-1:0] thread_event;
+
+  assign thread_event[MAX_THREADS-1:THREADS] = '0;
 
   logic [63:0] s_axis_tdata;
   logic [7:0] s_axis_tkeep;
@@ -36,12 +40,20 @@ module maizuru_tb;
   wire m_axis_tlast;
   logic m_axis_tready;
 
+  // A netlist has no parameters, and sign-off runs the bench on the design as built, so only the
+  // thread-count builds pass THREADS down.
+`ifdef BENCH_SETS_THREADS
+  maizuru_dsp #(
+    .THREADS(THREADS)
+  ) dut (
+`else
   maizuru_dsp dut (
+`endif
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .core_rst_n(core_rst_n),
     .fab_rst_n(fab_rst_n),
-    .thread_event(thread_event),
+    .thread_event(thread_event[THREADS-1:0]),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
@@ -101,7 +113,7 @@ module maizuru_tb;
   random_source random;
   string test_name = "random";
   int seed = 1;
-  int threads = 4;
+  int threads = THREADS;
   int revision = 0;
   int errors = 0;
   bit finishing = 0;
@@ -485,6 +497,7 @@ module maizuru_tb;
   task automatic startup();
     bit [63:0] beats[$];
     bit [63:0] want;
+    int reported;
     reply_record reply;
 
     // a status read is offered while both resets are applied
@@ -501,17 +514,20 @@ module maizuru_tb;
     if (reply == null) begin
       fail("no status reply after the resets");
       finish_bench();
+      return;
     end
-    threads = int'(reply.header[35:32]);
+    reported = int'(reply.header[35:32]);
     revision = int'(reply.header[59:56]);
-    $display("status %h: THREADS %0d, revision %0d", reply.header, threads, revision);
-    if (threads < 4 || threads > 6) begin
-      fail($sformatf("THREADS %0d outside 4 to 6", threads));
+    $display("status %h: THREADS %0d, revision %0d", reply.header, reported, revision);
+
+    // every check below is built for the expected count, so a wrong count ends the run here
+    if (reported != threads) begin
+      fail($sformatf("status gives THREADS %0d, expected %0d", reported, threads));
       finish_bench();
+      return;
     end
     if (revision > 1) fail($sformatf("revision %0d", revision));
     model = new(threads, revision);
-    u_sink.threads = threads;
     want = {PACKET_STATUS_REPLY, model.status_word()[59:0]};
     if (reply.header !== want) fail($sformatf("status after the resets %h, expected %h", reply.header, want));
     foreach (image[packet, slot]) image[packet][slot] = nop();
@@ -1782,7 +1798,10 @@ module maizuru_tb;
     bit [31:0] words[$];
     int pcs[MAX_THREADS];
     int expected_rises[MAX_THREADS];
-    if (threads < 5) return;
+    if (threads < 5) begin
+      $display("SKIP four polling threads against a long inbound write: no idle slot at THREADS %0d", threads);
+      return;
+    end
     $display("four polling threads against a long inbound write");
     write_data(FLAG_WORD, {32'h0});
     for (int thread = 0; thread < 4; thread++) begin
@@ -1825,6 +1844,7 @@ module maizuru_tb;
     localparam int COUNT = 300;
     $display("stores against outbound reads of the same word");
     writers = (threads < 5) ? threads : 5;
+    if (writers < 5) $display("SKIP whole-word store of a fifth thread: THREADS %0d", threads);
     write_data(LANE_WORD, {32'h0, 32'h0});
     for (int thread = 0; thread < writers; thread++) begin
       int loop;
@@ -2060,7 +2080,10 @@ module maizuru_tb;
     longint lag;
     longint lead;
     longint expected_lag;
-    if (threads < 5) return;
+    if (threads < 5) begin
+      $display("SKIP four polling threads with the fourth held for a write: no idle slot at THREADS %0d", threads);
+      return;
+    end
     $display("four polling threads, the fourth held for the length of a write");
     expected_rises = event_rises;
     start_pollers(8'h0f, 400, expected_rises);
@@ -2097,6 +2120,7 @@ module maizuru_tb;
     expected_rises = event_rises;
     start_pollers(thread_mask() & ~8'h01, 4000, expected_rises);
     want = (revision == 1 && threads >= 5) ? 8'h10 : 8'h00;
+    if (threads < 5) $display("three polling threads and an idle slot at THREADS %0d: no replay flag expected", threads);
 
     random_words(64, words);
     write_data(REPLAY_WORD, words);
@@ -3222,6 +3246,10 @@ module maizuru_tb;
     int watchdog_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // +expect_threads sets a count other than the build's, for a run that must fail
+    void'($value$plusargs("expect_threads=%d", threads));
+    u_sink.threads = threads;
     random = new(seed);
     u_source.seed(3 * seed + 1);
     u_sink.seed(5 * seed + 2);
@@ -3234,19 +3262,27 @@ module maizuru_tb;
         finish_bench();
       end
     join_none
-    $display("test %s, seed %0d, core_clk %0.2f ns, fab_clk %0.2f ns", test_name, seed, core_period_ns, FAB_PERIOD_NS);
-    startup();
-    case (test_name)
-      "random": test_random();
-      "control": test_control();
-      "mac": test_mac();
-      "port0": test_port0();
-      "outbound": test_outbound();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "workload": test_workload();
-      "ingest": test_ingest();
-      "replay": test_replay();
+    $display("test %s, seed %0d, core_clk %0.2f ns, fab_clk %0.2f ns, THREADS %0d", test_name, seed, core_period_ns,
+             FAB_PERIOD_NS, threads);
+    if (threads < 4 || threads > 6) begin
+      fail($sformatf("THREADS %0d outside 4 to 6", threads));
+      finish_bench();
+    end
+
+    // Each part is forked, so that Verilator emits it as a C++ function of its own. With every part in one
+    // function the bench took eleven minutes to compile at -O1, and it now takes about one.
+    if (!finishing) fork startup(); join
+    if (!finishing) case (test_name)
+      "random": fork test_random(); join
+      "control": fork test_control(); join
+      "mac": fork test_mac(); join
+      "port0": fork test_port0(); join
+      "outbound": fork test_outbound(); join
+      "core_reset": fork test_core_reset(); join
+      "fab_reset": fork test_fab_reset(); join
+      "workload": fork test_workload(); join
+      "ingest": fork test_ingest(); join
+      "replay": fork test_replay(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
