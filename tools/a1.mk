@@ -113,3 +113,110 @@ a1-synth: $(A1_COUNTS) $(A1_MODULE_COUNTS)
 	echo >> $(A1_DIR)/added.txt
 	paste $(A1_MODULE_COUNTS) | $(A1_TABLE) >> $(A1_DIR)/added.txt
 	@cat $(A1_DIR)/added.txt
+
+# layout: the metal-only change on A0's routed database, as the flow variant a1
+A1_LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/maizuru_dsp/a1
+A1_LAYOUT_LOGS := $(LAYOUT_DIR)/logs/sky130hd/maizuru_dsp/a1
+A1_LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/sky130hd/maizuru_dsp/a1
+A1_SPARE_MAP := $(LAYOUT_DIR)/a1_spare_map.txt
+A1_FINAL_DEF := $(LAYOUT_DIR)/maizuru_dsp_a1.final.def
+A1_FINAL_GDS := $(LAYOUT_DIR)/maizuru_dsp_a1.final.gds
+A1_ROUTED_IMAGE := $(LAYOUT_DIR)/maizuru_dsp_a1.routed.png
+A1_LAYER_SETTINGS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+  $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
+
+# the flow's final report and GDS on the changed database; the stages before it are marked old (-o)
+A1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) FLOW_VARIANT=a1 \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_ROUTE_THREADS) LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  -o $(abspath $(A1_LAYOUT_RESULTS))/6_1_fill.odb -o $(abspath $(A1_LAYOUT_RESULTS))/6_1_fill.sdc
+
+.PHONY: a1-map a1-eco a1-final a1-gds a1-routed-image a1-design
+
+$(A1_SPARE_MAP): $(LAYOUT_FINAL_DEF) checks/spare_report.tcl eco/a1/parts.tcl
+	SPARE_DEF=$(LAYOUT_FINAL_DEF) SPARE_MAP=$(abspath $@) $(SPARE_REPORT) > $(LAYOUT_DIR)/a1_spare_map.log 2>&1 \
+	  || { grep 'spare report' $(LAYOUT_DIR)/a1_spare_map.log; rm -f $@; exit 1; }
+
+a1-map: $(A1_SPARE_MAP)
+
+# the change is keyed on the content of A0's database, the mapping and its scripts, since the A0 stages
+# touch their results when they keep them
+A1_KEY := $(LAYOUT_DIR)/keys/a1
+.PHONY: a1-key
+$(A1_KEY): a1-key | $(A1_SPARE_MAP)
+	@mkdir -p $(@D)
+	@cat $(LAYOUT_RESULTS)/6_final.odb $(A1_SPARE_MAP) flow/a1_eco.tcl eco/a1/netlist.tcl | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(A1_LAYOUT_RESULTS)/6_1_fill.odb: $(A1_KEY)
+	mkdir -p $(@D) $(A1_LAYOUT_LOGS) $(A1_LAYOUT_REPORTS)
+	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(A1_LAYOUT_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(A1_LAYOUT_RESULTS)/
+	A1_START=$(abspath $(LAYOUT_RESULTS))/6_final.odb A1_MAP=$(abspath $(A1_SPARE_MAP)) \
+	  A1_NETLIST=$(CURDIR)/eco/a1/netlist.tcl A1_REPORTS=$(abspath $(A1_LAYOUT_REPORTS)) \
+	  A1_ODB=$(abspath $@) A1_USED=$(abspath $(A1_LAYOUT_RESULTS))/spares_used.txt $(A1_LAYER_SETTINGS) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_ROUTE_THREADS) flow/a1_eco.tcl > $(A1_LAYOUT_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -20 $(A1_LAYOUT_LOGS)/6_0_eco.log; exit 1; }
+	grep '^\[INFO .*A1:\|^A1:\|ANT-000[12]' $(A1_LAYOUT_LOGS)/6_0_eco.log || true
+
+a1-eco: $(A1_LAYOUT_RESULTS)/6_1_fill.odb
+
+# The flow takes the changed database as old, so its report and GDS are cleared here whenever it changes.
+$(A1_FINAL_DEF): $(A1_LAYOUT_RESULTS)/6_1_fill.odb
+	rm -f $(A1_LAYOUT_LOGS)/6_report.log $(A1_LAYOUT_RESULTS)/6_final.*
+	$(A1_FLOW) $(abspath $(A1_LAYOUT_LOGS))/6_report.log
+	cp $(A1_LAYOUT_RESULTS)/6_final.def $@
+
+a1-final: $(A1_FINAL_DEF)
+
+$(A1_FINAL_GDS): $(A1_FINAL_DEF)
+	rm -f $(A1_LAYOUT_RESULTS)/6_1_merged.gds $(A1_LAYOUT_RESULTS)/6_final.gds
+	$(A1_FLOW) gds
+	$(PYTHON_EXE) flow/gds_pins.py $(A1_LAYOUT_RESULTS)/6_final.gds $@
+
+a1-gds: $(A1_FINAL_GDS)
+
+a1-routed-image: $(A1_FINAL_DEF)
+	printf '%s\n' \
+	  'foreach lef {$(LAYOUT_LEFS)} { read_lef $$lef }' \
+	  'read_def $(abspath $(A1_FINAL_DEF))' \
+	  'save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \' \
+	  '  -display_option {Instances/Physical/* false} $(abspath $(A1_ROUTED_IMAGE))' > $(LAYOUT_DIR)/a1_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_DIR)/a1_image.tcl
+
+# the design description of A1 for sign-off: the patched RTL, with the bench and runs of A0
+$(A1_DIR)/design.json: design.json $(A1_STAMP)
+	jq '.files |= map(sub("^rtl/"; "$(A1_DIR)/rtl/"))' design.json > $@
+
+a1-design: $(A1_DIR)/design.json
+
+# proofs and checks on the A1 routed netlist
+A1_ROUTED_NETLIST := $(A1_LAYOUT_RESULTS)/6_final.v
+
+.PHONY: a1-equiv a1-scan-shift a1-xcheck a1-xor a1-xor-cases
+
+# the routed netlist against the patched RTL, with scan_out off both and scan_en held low
+a1-equiv: $(A1_FINAL_DEF) $(A1_DIR)/synth-a1/counts.txt
+	$(call eqcheck_job,$(EQCHECK_DIR)/a1,tools/eqcheck/placed.yaml,$(abspath $(A1_ROUTED_NETLIST)),scan_out,\
+	  $(A1_RTL),$(A1_DIR)/synth-a1)
+
+a1-scan-shift: $(A1_FINAL_DEF)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_ROUTED_NETLIST) SCAN_DIR=build/scan/a1
+
+a1-xcheck: $(A1_FINAL_DEF)
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(A1_ROUTED_NETLIST) XCHECK_DIR=build/xcheck/a1
+
+# every layer through li1 of A1 equals A0's
+A1_XOR := $(PYTHON_EXE) checks/base_layers_xor.py
+a1-xor: $(A1_FINAL_GDS) $(LAYOUT_FINAL_GDS)
+	$(A1_XOR) $(LAYOUT_FINAL_GDS) $(A1_FINAL_GDS) --report $(LAYOUT_DIR)/a1_xor.txt
+
+# the XOR must fail on a copy of A1 with one cell moved by a site
+a1-xor-cases: $(A1_FINAL_GDS)
+	$(PYTHON_EXE) tests/cases/move_one_cell.py $(A1_FINAL_GDS) $(LAYOUT_DIR)/a1_moved.gds
+	if $(A1_XOR) $(LAYOUT_FINAL_GDS) $(LAYOUT_DIR)/a1_moved.gds --report $(LAYOUT_DIR)/a1_xor_bad.txt; then \
+	  echo "the XOR passed a layout with a moved cell"; exit 1; \
+	else \
+	  grep -m3 'differs' $(LAYOUT_DIR)/a1_xor_bad.txt; echo "the XOR failed the moved cell, as it must"; \
+	fi

@@ -59,14 +59,15 @@ space := $(empty) $(empty)
 
 # $(1) stage, $(2) its results, $(3) files that it reads, $(4) its settings, $(5) the database and constraints
 # that it starts from
+# $(6) files of the stage outside the results folder (logs, copies)
 define layout_key
 	@mkdir -p $(LAYOUT_KEYS)
 	@{ cat $(3) && grep -E '^export ($(subst $(space),|,$(strip $(4)))) ' flow/config.mk && \
 	  $(if $(5),cat $(5) | sha256sum,true); } | sha256sum > $(LAYOUT_KEYS)/$(1).new
 	@if cmp -s $(LAYOUT_KEYS)/$(1).new $(LAYOUT_KEYS)/$(1); then \
-	  touch -c $(addprefix $(LAYOUT_RESULTS)/,$(2)); echo "layout stage $(1): inputs unchanged"; \
+	  touch -c $(addprefix $(LAYOUT_RESULTS)/,$(2)) $(6); echo "layout stage $(1): inputs unchanged"; \
 	else \
-	  rm -f $(addprefix $(LAYOUT_RESULTS)/,$(2)) $(LAYOUT_KEYS)/$(1); echo "layout stage $(1): inputs changed"; \
+	  rm -f $(addprefix $(LAYOUT_RESULTS)/,$(2)) $(6) $(LAYOUT_KEYS)/$(1); echo "layout stage $(1): inputs changed"; \
 	fi
 endef
 
@@ -104,6 +105,9 @@ FINAL_RESULTS := 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6
   6_final_fast.spef
 FINAL_FILES := flow/final_timing.tcl
 FINAL_SETTINGS := SLOW_RCX_RULES FAST_RCX_RULES POST_FINAL_REPORT_TCL
+GDS_RESULTS := 6_1_merged.gds 6_final.gds
+GDS_FILES := flow/gds_pins.py
+GDS_SETTINGS := ADDITIONAL_GDS
 
 pnr-floorplan: $(LAYOUT_VIEWS) $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(call layout_key,floorplan,$(FLOORPLAN_RESULTS),$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS),)
@@ -179,15 +183,17 @@ pnr-route: pnr-grt
 
 # the final DEF is the one that the flow writes from the routed and filled database
 pnr-final: pnr-route
-	$(call layout_key,final,$(FINAL_RESULTS),$(FINAL_FILES),$(FINAL_SETTINGS),$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc)
+	$(call layout_key,final,$(FINAL_RESULTS),$(FINAL_FILES),$(FINAL_SETTINGS),$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc,$(LAYOUT_LOGS)/6_report.log $(LAYOUT_FINAL_DEF))
 	$(LAYOUT_ROUTE_FLOW) $(abspath $(LAYOUT_LOGS))/6_report.log
 	$(call layout_key_done,final)
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
+	test -f $(LAYOUT_FINAL_DEF) || cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 
 # KLayout streams the DEF with the cells' and macros' GDS, then pin shapes get drawn metal under them
 pnr-gds: pnr-final
+	$(call layout_key,gds,$(GDS_RESULTS),$(GDS_FILES),$(GDS_SETTINGS),$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_FINAL_GDS))
 	$(LAYOUT_ROUTE_FLOW) gds
-	$(PYTHON_EXE) flow/gds_pins.py $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
+	$(call layout_key_done,gds)
+	test -f $(LAYOUT_FINAL_GDS) || $(PYTHON_EXE) flow/gds_pins.py $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
 
 pnr-routed-image: pnr-final
 	printf '%s\n' \
@@ -223,10 +229,13 @@ clock-report-cases: $(LAYOUT_PLACED_DEF)
 	  echo "clock report failed the placed design for want of a tree, as it must"; \
 	fi
 
-# hand-off views of the routed block
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+# hand-off views of the routed block, one folder a revision
+HANDOFF_DIR := build/handoff/a0
+HANDOFF_WORK := build/handoff_work/a0
 HANDOFF_ODB := $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_DEF_SOURCE := $(LAYOUT_FINAL_DEF)
+HANDOFF_GDS_SOURCE := $(LAYOUT_FINAL_GDS)
+HANDOFF_SPARE_FUNCTIONS :=
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RULES_ss_100C_1v60 := max
 HANDOFF_RULES_tt_025C_1v80 := nom
@@ -238,29 +247,51 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_DIR)/maizuru_dsp.pg.v $(
 HANDOFF_FILES := $(HANDOFF_DIR)/maizuru_dsp.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.spef) \
   $(HANDOFF_DIR)/maizuru_dsp_func.sdc $(HANDOFF_DIR)/maizuru_dsp_shift.sdc
 HANDOFF_CHECK_ENV = HANDOFF_CELL_LEFS="$(LAYOUT_LEFS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v \
-  HANDOFF_PINS=$(HANDOFF_DIR)/maizuru_dsp_pins.txt HANDOFF_DEF=$(LAYOUT_FINAL_DEF)
+  HANDOFF_PINS=$(HANDOFF_DIR)/maizuru_dsp_pins.txt HANDOFF_DEF=$(HANDOFF_DEF_SOURCE)
 
-.PHONY: handoff handoff-layout handoff-check handoff-check-cases
+.PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases
 
-handoff: handoff-layout
+# both revisions, A1 from its change on A0's routed database
+handoff: pnr-gds a1-gds
+	$(MAKE) --no-print-directory handoff-revision
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/a1 HANDOFF_WORK=build/handoff_work/a1 \
+	  HANDOFF_ODB=$(A1_LAYOUT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(A1_FINAL_DEF) \
+	  HANDOFF_GDS_SOURCE=$(A1_FINAL_GDS) HANDOFF_SPARE_FUNCTIONS=$(A1_LAYOUT_RESULTS)/spares_used.txt
+
+handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-sdc-check
 
-# the routed results are made only where they are missing
-handoff-layout:
-	test -f $(HANDOFF_ODB) -a -f $(LAYOUT_FINAL_DEF) -a -f $(LAYOUT_FINAL_GDS) || $(MAKE) --no-print-directory pnr-gds
+# the hand-off constraints must read cleanly without the sign-off helper, each mode in a session of its own
+handoff-sdc-check:
+	@for mode in func shift; do \
+	  sdc=$(HANDOFF_DIR)/maizuru_dsp_$$mode.sdc; log=$(HANDOFF_WORK)/sdc_check_$$mode.log; \
+	  HANDOFF_SDC_LIBS="$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(LAYOUT_VIEWS))" \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$sdc sta -no_init -exit flow/handoff_sdc_check.tcl \
+	    > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || grep -q -i 'warning\|error' $$log || ! grep -q '^clocks: 2' $$log \
+	    || grep -q '/opt/signoff\|at_mean_arrival\|reference_pin' $$sdc; then \
+	    echo "FAIL $$sdc, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$sdc: read without the helper and without warning, 2 clocks"; \
+	done
 
-$(HANDOFF_DIR)/maizuru_dsp.gds: $(LAYOUT_FINAL_GDS)
+$(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+# the sign-off helper's reference registers become the arrivals measured on this layout
+$(HANDOFF_DIR)/maizuru_dsp_%.sdc: constraints/maizuru_dsp_%.sdc flow/handoff_sdc.py \
+  $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt
 	mkdir -p $(@D)
-	cp $< $@
+	python3 flow/handoff_sdc.py $< $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt \
+	  $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt $@
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.pg.v \
 	  HANDOFF_LEF=$(HANDOFF_DIR)/maizuru_dsp.lef HANDOFF_PINS=$(HANDOFF_DIR)/maizuru_dsp_pins.txt \
+	  HANDOFF_SPARE_FUNCTIONS=$(HANDOFF_SPARE_FUNCTIONS) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 
@@ -270,13 +301,14 @@ $(HANDOFF_WORK)/maizuru_dsp_func.views.sdc: constraints/maizuru_dsp_func.sdc
 	grep -v -E '^[[:space:]]*set_driving_cell.*-lib' $< > $@
 
 # one session for each corner, since with several loaded every model gets the slow clock-to-output
-$(HANDOFF_DIR)/maizuru_dsp_%.lib $(HANDOFF_DIR)/maizuru_dsp_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/maizuru_dsp_func.views.sdc \
-  flow/handoff_timing.tcl $(LAYOUT_VIEWS)
+$(HANDOFF_DIR)/maizuru_dsp_%.lib $(HANDOFF_DIR)/maizuru_dsp_%.spef $(HANDOFF_WORK)/arrivals_%.txt: $(HANDOFF_ODB) \
+  $(HANDOFF_WORK)/maizuru_dsp_func.views.sdc flow/handoff_timing.tcl $(LAYOUT_VIEWS)
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_WORK)/maizuru_dsp_func.views.sdc \
 	  HANDOFF_LIBS="$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(filter %.lib,$(LAYOUT_VIEWS))" \
 	  HANDOFF_RULES=$(CLOCK_RULES_DIR)/rules.openrcx.sky130A.$(HANDOFF_RULES_$*).calibre \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/maizuru_dsp_$*.spef HANDOFF_LIBRARY=maizuru_dsp_$* HANDOFF_LIB=$(HANDOFF_DIR)/maizuru_dsp_$*.lib \
+	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*.txt \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	sed -n 's/^worst slack/$* &/p' $(HANDOFF_WORK)/timing_$*.log
@@ -286,6 +318,16 @@ handoff-check: $(HANDOFF_FILES)
 	$(HANDOFF_CHECK_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/maizuru_dsp.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DIR=$(HANDOFF_DIR) \
 	  openroad -no_init -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1; \
 	  status=$$?; sed -n '/^FAIL/p; /^file /,$$p' $(HANDOFF_WORK)/check.log; exit $$status
+
+# the constraints check must fail on the project's own constraints, which source the helper
+handoff-sdc-check-cases: $(HANDOFF_FILES)
+	mkdir -p $(HANDOFF_WORK)/bad_sdc
+	cp constraints/maizuru_dsp_func.sdc constraints/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_sdc/
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/bad_sdc.log 2>&1; then \
+	  echo "the constraints check passed constraints that name the helper"; exit 1; \
+	else \
+	  grep '^FAIL' $(HANDOFF_WORK)/bad_sdc.log; echo "the constraints check failed them, as it must"; \
+	fi
 
 # the check must fail on a model that lacks a port and on an abstract of the wrong size with met4 open
 handoff-check-cases: $(HANDOFF_FILES)

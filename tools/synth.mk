@@ -44,15 +44,17 @@ $(SYNTH_DIR)/threads-%/maizuru_dsp.synth.v: $(SYNTH_INPUTS)
 	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
 
 # Job folder, reference (less the removed ports), netlist copy and synthesis stages, then the check.
-# $(1) folder, $(2) template, $(3) netlist, $(4) outputs taken off both designs
+# $(1) folder, $(2) template, $(3) netlist, $(4) outputs taken off both designs, and for another revision
+# $(5) its RTL and $(6) its synthesis folder
 define eqcheck_job
 	case "$(1)" in /*/eqcheck/*) ;; *) echo "eqcheck: no real path for $(SYNTH_DIR)"; exit 1;; esac
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top maizuru_dsp $(addprefix --lib ,$(SYNTH_SLOW_LIB) $(SYNTH_MACRO_LIBS)) -G THREADS=$(THREADS) \
-	  $(addprefix --remove-port ,$(4)) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(SYNTH_RTL) > $(1)/ref.log 2>&1 \
+	  $(addprefix --remove-port ,$(4)) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(or $(5),$(SYNTH_RTL)) \
+	  > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	$(if $(4),tclsh tools/eqcheck/drop_output.tcl $(3) $(1)/in/netlist.v $(4),cp $(3) $(1)/in/netlist.v)
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp -r $(or $(6),$(SYNTH_DIR))/stages $(1)/in/stages
 	libs=$$(printf "'%s', " $(SYNTH_SLOW_LIB) $(SYNTH_MACRO_LIBS)); sed "s|@LIBERTY@|$${libs%, }|" $(2) > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(1)/run.log
