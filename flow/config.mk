@@ -106,8 +106,9 @@ export MET3_ADJUSTMENT = 0.1
 export MET4_ADJUSTMENT = 0.1
 
 # repair margins, in every stage that repairs
-# Slew repaired to the limit on estimated wires ended up to 5% over it once extracted.
-export SLEW_MARGIN = 20
+# Slew repaired with a 20% margin on estimated wires ended up 5% over the limit once extracted, on a net
+# that ran round congestion, so the margin is 50%.
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # antennas after global routing, in the hook, again after detailed routing, and then by OpenROAD's checker
