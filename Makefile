@@ -60,8 +60,13 @@ ci-own-cases: scan-cases xcheck-rtl xcheck-cases
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
-SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks
+SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks \
+  signoff-a1-layout signoff-a1-run signoff-a1-equiv signoff-a1-xor signoff-a1-scan-shift signoff-a1-xcheck
 ROUTED_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+SIGNOFF_A1_CONFIG := signoff/maizuru_dsp_a1.toml
+
+# extra flags of both sign-off runs, such as --release or --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -78,7 +83,7 @@ signoff:
 signoff-layout: synth pnr-check pnr-gds pnr-routed-image
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 10
+	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS)
 
 signoff-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DIR=build/scan/routed
@@ -90,3 +95,22 @@ signoff-spares:
 	$(MAKE) --no-print-directory spare-map-cases SPARE_DEF=$(LAYOUT_FINAL_DEF)
 
 signoff-clocks: clock-report
+
+# revision A1: the metal change on A0's routed database, its sign-off, and the project's own proofs
+signoff-a1-layout: a1-gds a1-routed-image a1-design $(A1_DIR)/synth-a1/counts.txt
+
+signoff-a1-run:
+	signoff run $(SIGNOFF_A1_CONFIG) -j 10 $(SIGNOFF_FLAGS)
+
+signoff-a1-equiv: a1-equiv
+
+signoff-a1-xor: a1-xor a1-xor-cases
+
+signoff-a1-scan-shift: a1-scan-shift
+
+signoff-a1-xcheck: a1-xcheck
+
+# release 1.0: the whole sign-off of both levels with the release bars
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
