@@ -80,10 +80,23 @@ proc tied {net} {
   }
   return 0
 }
+# the A1 function of each used spare, where the revision has one
+set functions {}
+if {[info exists ::env(HANDOFF_SPARE_FUNCTIONS)] && $::env(HANDOFF_SPARE_FUNCTIONS) ne ""} {
+  set channel [open $::env(HANDOFF_SPARE_FUNCTIONS)]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] == 3} {
+      dict set functions [lindex $line 0] [lindex $line 2]
+    }
+  }
+  close $channel
+}
+
 set out [open [file join [file dirname $::env(HANDOFF_PINS)] maizuru_dsp_spares.txt] w]
-puts $out [format "%-24s %-28s %10s %10s %s" instance cell x y state]
+puts $out [format "%-24s %-28s %10s %10s %-5s %s" instance cell x y state function]
 set used 0
 set left 0
+set types {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -95,10 +108,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       set state used
     }
   }
+  set function [expr {[dict exists $functions [$inst getName]] ? [dict get $functions [$inst getName]] : ""}]
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [[$inst findITerm HI] getNet] ne "NULL"} {
+    set state used
+    set function "tie-high output"
+  }
   incr [expr {$state eq "used" ? "used" : "left"}]
+  set type [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
+  dict incr types "$type $state"
   lassign [$inst getLocation] x y
-  puts $out [format "%-24s %-28s %10.2f %10.2f %s" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $microns}] [expr {double($y) / $microns}] $state]
+  puts $out [format "%-24s %-28s %10.2f %10.2f %-5s %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $microns}] [expr {double($y) / $microns}] $state $function]
+}
+puts $out ""
+puts $out [format "%-12s %6s %6s" type used left]
+foreach type [lsort -unique [lmap key [dict keys $types] {lindex $key 0}]] {
+  set count_used [expr {[dict exists $types "$type used"] ? [dict get $types "$type used"] : 0}]
+  set count_left [expr {[dict exists $types "$type left"] ? [dict get $types "$type left"] : 0}]
+  puts $out [format "%-12s %6d %6d" $type $count_used $count_left]
 }
 close $out
 puts "spares: $used used, $left left"

@@ -1,0 +1,8 @@
+# a hand-off constraints file, read against the routed netlist with no helper on hand
+foreach lib $::env(HANDOFF_SDC_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design maizuru_dsp
+read_sdc $::env(HANDOFF_SDC)
+puts "clocks: [llength [all_clocks]]"
