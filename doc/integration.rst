@@ -46,10 +46,12 @@ Timing budgets
 
 The stream ports have 8.0 ns outside the block on ``fab_clk``, input and output, measured from the mean
 clock arrival at the block's port registers. Inside the block they are met with the margins in the run
-records. The constraints of each mode are in ``constraints/``. They take the port budgets from the
-mean clock arrival through the sign-off command's helper (``/opt/signoff/sdc.tcl``), which a chip flow
-must provide or replace by fixed references. The timing models are written from the
-routed block with its clock trees, so the chip times the ports against the block's own insertion delay.
+records. The project's constraints take the port budgets from that arrival through the sign-off
+command's helper. The hand-off constraints of each mode (``maizuru_dsp_func.sdc``, ``maizuru_dsp_shift.sdc``)
+give the arrival as numbers measured on the routed block instead, the slow corner's for maximum delays
+and the fast corner's for minimum delays, so that a chip flow reads them without the helper. The timing
+models are written from the routed block with its clock trees, so the chip times the ports against the
+block's own insertion delay.
 
 Test
 ====
@@ -58,3 +60,29 @@ There are four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,456, 1,455, 
 Chain 3 holds the ``core_clk`` flops first and the ``fab_clk`` flops after a lockup latch, so both clocks
 must pulse together in shift. ``scan_en`` is high for shift and low for capture and functional operation,
 and ``scan_out`` is low while ``scan_en`` is low.
+
+Revision A1
+===========
+
+Revision A1 has the same outline, pins, pin order, cells and clock trees as A0, and differs only in
+mcon, met1 to met5 and vias. Its views are delivered beside A0's, in a folder of their own, and the
+chip must take one revision whole. A1 adds three things to the behaviour that the interface document
+gives for A0.
+
+- Fairness on data-memory port 0. An inbound write that has lost port 0 to loads and stores for three
+  cycles running wins the fourth contested cycle. The packet that holds the losing load or store is
+  squashed and replayed in its thread's next slot, so software sees it run later, never twice.
+- Replay flags. Status bits 23:16 hold one sticky flag for each thread (21:16 at THREADS = 6), set by
+  such a replay. A flag clears when the status reply that returns it enters the outbound FIFO, and a
+  set in the same cycle wins. A core reset clears the flags, and a fabric reset can lose the ones that an emptied reply held.
+- Revision field. Status bits 59:56 read 1 in A1 and 0 in A0, so software can tell the revisions apart
+  and read the replay flags only where they exist.
+
+Where four threads contend at THREADS = 6 with their idle slots together, the thread whose slot always
+comes fourth can wait for the length of a long inbound write. Software that polls from several threads
+while the host writes large blocks should expect that wait and may read the replay flags to see which
+thread was held.
+
+The spares that A1 uses and those left for a later change are listed in ``maizuru_dsp_spares.txt`` of each
+revision, with each used spare's function.
+

@@ -118,6 +118,93 @@ Units
    * - ``clock_gate``, ``sync_2ff``, ``sram_512x32``, ``sram_1024x8``
      - wrappers around kit cells and macros
 
+Size
+====
+
+The unit estimates of the plan were made at THREADS = 5 and summed, with pipeline registers and buffers,
+to about 37,000 cells. The first synthesis (synth-t6) gave 26,152 cells at THREADS = 6, so the planned
+size is corrected to 26,150 cells, and the cells limit of 52,300 is twice that. No logic was added or cut
+for the size. The table gives each unit at the first synthesis, built with the units kept apart
+(runs/synth_units.rst), beside its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned at 5 threads
+     - First synthesis at 5 threads
+     - First synthesis at 6 threads
+   * - ``register_file``
+     - 13,000
+     - 13,552
+     - 15,112
+   * - ``mac_slot``
+     - 4,500
+     - 3,977
+     - 3,927
+   * - ``async_fifo``, both
+     - 2,800
+     - 3,139
+     - 3,191
+   * - ``stream_engine``
+     - 3,500
+     - 1,194
+     - 1,194
+   * - ``alu_branch_slot``
+     - 2,000
+     - 1,164
+     - 1,163
+   * - ``packet_decoder``
+     - 1,200
+     - 478
+     - 471
+   * - ``load_store_slot``
+     - 1,200
+     - 291
+     - 290
+   * - ``thread_sequencer``
+     - 900
+     - 526
+     - 610
+   * - ``instruction_memory``, ``data_memory``
+     - 900
+     - 545
+     - 559
+   * - ``fetch_unit``
+     - 400
+     - 194
+     - 194
+   * - ``maizuru_dsp`` (top)
+     - 300
+     - 322
+     - 324
+   * - pipeline registers and buffers
+     - about 6,300
+     - in the units
+     - in the units
+   * - sum of the kept units
+     - 37,000
+     - 25,382
+     - 27,035
+   * - flat netlist
+     -
+     - 24,581
+     - 26,152
+
+The register file and the FIFOs came out near their estimates, because storage is most of them. Every
+stored bit is a flop with its own hold or write multiplexer, since enable flops are barred for scan. The
+rest of the design is far smaller than planned. The stream engine builds each outbound entry in the cycle
+that it enters the FIFO and holds one beat register, the slot decoders decode only their own class, the
+ALU/branch slot adds 9-bit packet indices for its targets, and the load/store address is 13 bits wide.
+The 6,300 cells that the plan set aside for pipeline registers and buffers are part of the unit rows here,
+and buffers are left to the layout. The kept units come to 3.4% more cells than the flat netlist, because
+synthesis builds wide multiplexers in other forms once the structure changes, so each row holds to about
+10% for the small units and 3% for the register file.
+
+The netlist now signed off (THREADS = 6) has 25,939 cells by the sign-off count (signoff-5). It differs
+from the first synthesis only by the nets that revision A1 cuts, which synthesis keeps whole (see
+`Revision A1`_).
+
 Memories
 ========
 
@@ -278,26 +365,65 @@ chain keeps one clock's flops together, and a lockup latch stands where a chain 
 fab_clk flops. No chain ends on a synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after global placement. scan_en is buffered as a tree.
 
-Spare groups lie on a grid of at most 200 um pitch over the standard-cell area. Each has two scan flops on
-the nearest ungated core_clk leaf and about ten gates (NAND2, NOR2, inverters, MUX2, AOI21, XOR2) with
-inputs tied. In the stream band each group has one flop on each clock. Groups are placed after global
-placement and kept from optimization.
+Spare groups stand wherever standard cells are placed: the middle band, the stream band, the north band
+and every channel beside a macro. Each group has two scan flops on the nearest ungated core_clk leaf, a
+tie cell and a few gates with their inputs tied low. In the stream band one of the two flops is on
+fab_clk. Groups are placed after global placement, and their gates and tie cells are kept from
+optimization. The flops stay free until the clock tree is built, because the tree builder stops at a kept
+sink.
 
-The 200 um pitch over the outline gives a grid of 12 by 10 at 191.9 by 184.1 um. Groups stand at the
-points that fall on free standard-cell area, each moved to the nearest free place, and the stream band
-gets a row of its own with one flop on each clock. That gives 104 groups and 208 spare flops. The widest
-spacing between neighbouring groups is 192.9 um, and no placed cell lies more than 133 um from a group.
-The north band and the macro channels hold no group, so a gate needed there comes from the group at the
-nearest band edge, up to about 450 um away across a macro row. The groups take 10,800 um2, which is
-3.4% of the placed cell area rather than about 2%, because the netlist came out 29% smaller than the plan
-assumed while the pitch fixes the number of groups. A1 needs about 2 + THREADS flops and 40 gates near
-the port-0 arbiter, the squash logic and the status reply, which four to five neighbouring groups
-provide.
+Each band gets a grid whose pitch is at most 195 um, 5 um under the limit to leave room for legalization.
+Twelve columns at 191.9 um span the core. The middle band (764 um between the macro rows, less a 10 um
+halo) has four rows of groups, and the stream and north bands one each. Each channel, and the strip
+between each row's end macro and the core edge, gets a column of groups spaced evenly between the nearest
+grid rows below and above it, three in the data row and two in the instruction row. Spacing is measured
+centre to centre, from each group to its nearest neighbour, and must not exceed 200 um. Every placed
+standard cell must also lie within 150 um of a group, about half the diagonal of a 200 um grid cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Cells
+     - Area (um2)
+   * - band
+     - 60
+     - 2 sdfxtp_1, conb_1, nand2_1, nor2_1, inv_1, a21oi_1
+     - 72.6
+   * - north band and channel
+     - 35
+     - 2 sdfxtp_1, conb_1, nand2_1, inv_1
+     - 63.8
+   * - A1 port-0 arbiter
+     - 1
+     - 2 sdfxtp_1, conb_1, 2 inv_1, 2 nand3_1, 5 nor2_1, xnor2_1, nand2_1
+     - 105.1
+   * - A1 replay flags and status
+     - 1
+     - 6 sdfxtp_1, conb_1, 5 inv_1, 8 nand2_1, 6 nand4_1, 6 a21oi_1, nor3_1, 7 a21o_1, nor2_1
+     - 339.1
+
+The two A1 groups hold the cells of the change that eco/a1/README.rst maps, plus an inverter, a NAND2 and a
+NOR2 in reserve. Each stands beside the nets that its part of the change reads or cuts, which synthesis
+keeps whole with a driver of their own (eco/a1/parts.tcl). The squash term takes a NOR2 and an inverter
+from the nearest band group.
+
+Flops make up 74% of the spare area, so the number of groups rather than their gates sets the share. The
+flow gives 97 groups and 198 spare flops, 7,032 um2 or 2.06% of the final cell area (route-t6-5,
+runs/spares_second.rst). The widest spacing between neighbouring groups is 194.6 um, and no cell lies
+more than 135.1 um from a group. Every cell of the A1 change has a spare of its type within 99 um of
+its hooks.
 
 Revision A1
 ===========
 
 A1 adds the ingest fairness rule and the per-thread replay flag of the interface document, using spare
-cells only and changing mcon, met1 to met5 and vias alone. It needs about 2 + THREADS flops and 40 gates
-near the port-0 arbiter, the squash logic and the status reply. The RTL change is a patch in ``eco/``, the
-A1 netlist is proved equal to the patched RTL, and an XOR of the A0 and A1 layouts through li1 is empty.
+cells only and changing mcon, met1 to met5 and vias alone. At THREADS = 6 it needs 8 flops and 41 gates
+near the port-0 arbiter, the squash logic and the status reply, which the two A1 spare groups and one band
+group provide. The RTL change is a patch in ``eco/``. The layout change is a scripted stage on A0's final
+routed database that cuts nine kept nets at their drivers, connects 50 spares and routes the touched nets
+again. The A1 netlist is proved equal to the patched RTL, and an XOR of the A0 and A1 layouts through li1
+is empty. eco/a1/README.rst gives the mapping, the stage and its results, and ``signoff/maizuru_dsp_a1.toml``
+signs A1 off with A0's limits and a ``[frozen]`` table that holds placement, base layers, clock trees, pins,
+pin order and outline at A0's.

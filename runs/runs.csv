@@ -10,3 +10,10 @@ signoff-1,2abcdaf,6,sign-off (extracted; hold at ff),2.984,0,-0.009,,0,334180,ru
 signoff-2,593393f,6,sign-off (extracted; hold at ff),2.293,0,0.034,,0,331897,runs/signoff_second.rst
 signoff-3,593393f,6,sign-off with --record (same build as signoff-2),2.293,0,0.034,,0,331897,runs/signoff_second.rst
 signoff-4,9a0b1e2,6,make signoff from a clean checkout,2.293,0,0.034,,0,331897,runs/signoff_second.rst
+synth-t6-hooks,8c066c2,6,synthesis (ideal clocks) with the A1 nets kept,1.82,0,,,,242317,runs/synth_units.rst
+place-t6-5,c0521bd,6,detailed placement with the new spare groups,,,,,,,runs/spares_second.rst
+cts-t6-5,c0521bd,6,clock tree and repair in both modes,1.47,0,0.15,,,,runs/hold_both_modes.rst
+grt-t6-5,c0521bd,6,global route,1.47,0,0.15,625 tracks over reduced capacity; 0 edges short,,,runs/hold_both_modes.rst
+route-t6-5,c0521bd,6,detailed route and final report,1.54,0,0.11,,0,341827,runs/spares_second.rst
+signoff-5,c0521bd,6,sign-off with --record (A0),2.131,0,0.073,,0,341827,runs/signoff_third.rst
+eco-a1-1,c0521bd,6,A1 metal change on route-t6-5 and final report,0.38,0,0.11,,0,,runs/eco_a1.rst

@@ -1,16 +1,16 @@
 name,figure,value
 maizuru_dsp,bench_ingest_words_per_cycle,1
 maizuru_dsp,bench_macs_per_cycle,2
-maizuru_dsp,cell_area_um2,331897
+maizuru_dsp,cell_area_um2,341827
 maizuru_dsp,core_area_um2,4.24124e+06
 maizuru_dsp,die_area_um2,4.32907e+06
 maizuru_dsp,excepted_endpoints,636
 maizuru_dsp,exceptions,18
-maizuru_dsp,hold_slack_ns,0.034046
+maizuru_dsp,hold_slack_ns,0.073251
 maizuru_dsp,max_delays_ns,12
 maizuru_dsp,period_ns,12
-maizuru_dsp,power_mw,84.663
-maizuru_dsp,setup_slack_ns,1.45133
-maizuru_dsp,synth_cells,26145
-maizuru_dsp,timed_endpoints,29429
-maizuru_dsp,wire_length_um,2.07046e+06
+maizuru_dsp,power_mw,85.2252
+maizuru_dsp,setup_slack_ns,2.1312
+maizuru_dsp,synth_cells,25939
+maizuru_dsp,timed_endpoints,29399
+maizuru_dsp,wire_length_um,2.03643e+06

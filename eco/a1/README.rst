@@ -127,6 +127,285 @@ alone:
 input, and its other 27 cells, like the 117 elsewhere, come from a different mapping. The synthesis
 estimate of the worst setup slack is 1.81 ns in A1 against 1.85 ns in A0, at 12.0 ns.
 
+Spare mapping
+=============
+
+The A1 logic is built from A0's spare cells as below. The parts, their cells and the nets that they join
+are listed in ``parts.tcl``, which the layout flow reads to place a group beside the port-0 arbiter and
+one beside the packer. Synthesis keeps the nets that the change cuts or reads whole, each with a driver of
+its own: ``ls_request``, ``dmem_in_valid``, ``u_seq.squash``, the packer's ``first_push``, ``data_push``
+and ``null_push``, and the outbound FIFO entry bits 16 to 21 and 56. Where the change replaces a signal
+(``ls_request`` by ``ls_grant``, the squash, the seven entry bits), the A0 driver is cut from its net,
+feeds the new gate, and the new gate drives the net and its loads. Every flop is a spare scan flop on an
+ungated ``core_clk`` leaf and keeps its place in its scan chain.
+
+The spare report (``make signoff-spares``) makes this mapping on the routed A0 design and fails where a
+cell has no spare of its type within 300 um of the cells on its nets. The distances are Manhattan, in um,
+from the mean place of those cells, in the A0 layout of run route-t6-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+     - Type
+     - Spare
+     - Distance
+   * - port
+     - lost_q[0]
+     - sdfxtp_1
+     - ``spare_port_lost_q0``
+     - 4.0
+   * - port
+     - lost_q[1]
+     - sdfxtp_1
+     - ``spare_port_lost_q1``
+     - 5.6
+   * - port
+     - ``!ls_request`` (the A0 request, cut from its loads)
+     - inv_1
+     - ``spare_port_request_n``
+     - 10.5
+   * - port
+     - ``!(lost_q == 3 && in_valid)``
+     - nand3_1
+     - ``spare_port_full_n``
+     - 12.1
+   * - port
+     - ``ls_squash = ls_request && lost_q == 3 && in_valid``
+     - nor2_1
+     - ``spare_port_squash``
+     - 11.1
+   * - port
+     - ``ls_grant = ls_request && !ls_squash``, drives the loads of ``ls_request``
+     - nor2_1
+     - ``spare_port_grant``
+     - 14.8
+   * - port
+     - ``!(in_valid && ls_grant && !rst)``
+     - nand3_1
+     - ``spare_port_count_n``
+     - 12.3
+   * - port
+     - next ``lost_q[0]``
+     - nor2_1
+     - ``spare_port_next0``
+     - 10.7
+   * - port
+     - ``!(lost_q[1] ^ lost_q[0])``
+     - xnor2_1
+     - ``spare_port_same``
+     - 7.4
+   * - port
+     - next ``lost_q[1]``
+     - nor2_1
+     - ``spare_port_next1``
+     - 3.8
+   * - squash
+     - ``!(squash || ls_squash)``
+     - nor2_1
+     - ``spare_30_nor2_3``
+     - 98.9
+   * - squash
+     - A1 ``squash``, drives the loads of the A0 net
+     - inv_1
+     - ``spare_30_inv_4``
+     - 97.5
+   * - flags
+     - ``replay_q[0]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q0``
+     - 19.4
+   * - flags
+     - ``replay_q[1]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q1``
+     - 17.2
+   * - flags
+     - ``replay_q[2]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q2``
+     - 14.4
+   * - flags
+     - ``replay_q[3]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q3``
+     - 9.7
+   * - flags
+     - ``replay_q[4]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q4``
+     - 14.9
+   * - flags
+     - ``replay_q[5]``
+     - sdfxtp_1
+     - ``spare_flags_replay_q5``
+     - 4.3
+   * - flags
+     - ``!(first_push && status_q)``
+     - nand2_1
+     - ``spare_flags_clear_n``
+     - 7.5
+   * - flags
+     - ``core_rst`` from ``core_rst_q``
+     - inv_1
+     - ``spare_flags_reset``
+     - 15.9
+   * - flags
+     - ``!msg_thread[0]``
+     - inv_1
+     - ``spare_flags_thread0_n``
+     - 14.6
+   * - flags
+     - ``!msg_thread[1]``
+     - inv_1
+     - ``spare_flags_thread1_n``
+     - 16.2
+   * - flags
+     - ``!msg_thread[2]``
+     - inv_1
+     - ``spare_flags_thread2_n``
+     - 18.1
+   * - flags
+     - ``!(replay_set && msg_thread == 0)``
+     - nand4_1
+     - ``spare_flags_set0_n``
+     - 16.3
+   * - flags
+     - ``!(replay_set && msg_thread == 1)``
+     - nand4_1
+     - ``spare_flags_set1_n``
+     - 4.3
+   * - flags
+     - ``!(replay_set && msg_thread == 2)``
+     - nand4_1
+     - ``spare_flags_set2_n``
+     - 7.9
+   * - flags
+     - ``!(replay_set && msg_thread == 3)``
+     - nand4_1
+     - ``spare_flags_set3_n``
+     - 5.1
+   * - flags
+     - ``!(replay_set && msg_thread == 4)``
+     - nand4_1
+     - ``spare_flags_set4_n``
+     - 2.0
+   * - flags
+     - ``!(replay_set && msg_thread == 5)``
+     - nand4_1
+     - ``spare_flags_set5_n``
+     - 3.6
+   * - flags
+     - ``!(replay_q[0] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold0_n``
+     - 8.6
+   * - flags
+     - ``!(replay_q[1] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold1_n``
+     - 5.7
+   * - flags
+     - ``!(replay_q[2] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold2_n``
+     - 8.9
+   * - flags
+     - ``!(replay_q[3] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold3_n``
+     - 16.4
+   * - flags
+     - ``!(replay_q[4] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold4_n``
+     - 17.7
+   * - flags
+     - ``!(replay_q[5] && !clear)``
+     - nand2_1
+     - ``spare_flags_hold5_n``
+     - 14.8
+   * - flags
+     - next ``replay_q[0]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next0``
+     - 13.2
+   * - flags
+     - next ``replay_q[1]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next1``
+     - 15.0
+   * - flags
+     - next ``replay_q[2]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next2``
+     - 13.2
+   * - flags
+     - next ``replay_q[3]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next3``
+     - 10.9
+   * - flags
+     - next ``replay_q[4]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next4``
+     - 9.0
+   * - flags
+     - next ``replay_q[5]``, low in a core reset
+     - a21oi_1
+     - ``spare_flags_next5``
+     - 7.2
+   * - flags
+     - status entry: ``first_push && status_q && !data_push && !null_push``
+     - nor3_1
+     - ``spare_flags_status``
+     - 5.3
+   * - flags
+     - entry bit 16 or ``replay_q[0]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag0``
+     - 7.3
+   * - flags
+     - entry bit 17 or ``replay_q[1]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag1``
+     - 7.8
+   * - flags
+     - entry bit 18 or ``replay_q[2]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag2``
+     - 16.9
+   * - flags
+     - entry bit 19 or ``replay_q[3]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag3``
+     - 23.7
+   * - flags
+     - entry bit 20 or ``replay_q[4]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag4``
+     - 17.3
+   * - flags
+     - entry bit 21 or ``replay_q[5]`` in the status entry
+     - a21o_1
+     - ``spare_flags_flag5``
+     - 13.6
+   * - flags
+     - entry bit 56 or the status entry (revision 1)
+     - a21o_1
+     - ``spare_flags_revision``
+     - 10.4
+   * - flags
+     - high input of the revision gate
+     - conb_1/HI
+     - ``spare_flags_tie``
+     - 4.8
+
+The squash term has no group of its own and takes a NOR2 and an inverter from the nearest band group.
+After the mapping, the two A1 groups keep an inverter, a NAND2 and a NOR2 each, and the 95 other groups
+all their cells.
+
 Building and testing
 ====================
 
@@ -177,11 +456,52 @@ A set and a clear of one flag in the same cycle cannot be reached from the ports
 starts only after the parser has finished the write ahead of it and holds the parser until the reply is
 in the FIFO. The flag logic gives the set priority all the same.
 
+Layout change
+=============
+
+The change is a scripted stage on A0's final routed database, the flow variant ``a1``
+(``make a1-gds``). flow/a1_eco.tcl reads the database, the mapping that the spare report wrote for it
+and the edits of ``netlist.tcl``, then
+
+1. cuts each of the nine replaced nets at its A0 driver, which moves to a net of its own (``ls_request_a0``,
+   ``u_seq.squash_a0``, ``u_stream.out_entry_a0[16]`` to ``[21]`` and ``[56]``),
+2. takes every used spare's inputs off its group's tie net and connects the A1 nets, and its output onto
+   the net that the edits name, the mapped cell that takes over a cut net driving that net's loads,
+3. connects a spare that reads an A0 net to the copy of that net in the flow's buffer tree whose driver
+   stands nearest, so that no new load hangs on a far root,
+4. destroys the wires of every touched net, routes them again by incremental global routing and
+   detailed routing, and checks antennas, and
+5. writes the database, which the flow's final report and GDS stages then take as the variant's
+   ``6_1_fill.odb``.
+
+No cell is added, moved, resized or removed, and no buffer is inserted. The port group's reserve NOR2
+repeats ``ls_squash`` for its far loads (the squash term and the six flag decoders), so that the cell
+that forms the grant on the port-0 path drives nothing else. In run eco-a1-1 the stage used 50 spares,
+cut 9 nets and routed 84 again in about 10 s, with no routing or antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run eco-a1-1)
+     - Result
+   * - equivalence of the routed A1 netlist with the patched RTL (``make a1-equiv``)
+     - equivalent, with ``scan_en`` held low and ``scan_out`` taken off both
+   * - XOR with A0 on every layer through li1 (``make a1-xor``)
+     - 33 layers compared, none differs
+   * - the XOR on a copy of A1 with one NAND2 moved by a site (``make a1-xor-cases``)
+     - 14 layers differ, so the check fails as it must
+   * - scan shift through the four chains of the A1 netlist (``make a1-scan-shift``)
+     - 5,811 flops, pass
+   * - four-state reset check on the A1 netlist (``make a1-xcheck``)
+     - no control output unknown after reset
+   * - worst slack in the flow's final report, slow corner, repair constraints
+     - setup +0.38 ns (A0 +1.54 ns), hold +0.11 ns (A0 +0.11 ns)
+
+The first version of the stage hung the new loads on the roots of ``core_rst_q`` and ``ls_squash``, and
+the port-0 path missed setup by 5.97 ns on slews of over 3 ns. Taking the nearest copy of each read net
+and the repeated ``ls_squash`` brought it to +0.38 ns.
+
 Not built yet
 =============
 
-- the metal-only ECO on the A0 routed database, which builds this logic from spare cells
-- the equivalence proof of the A1 netlist against the patched RTL
-- the XOR of A0 against A1 through li1
-- the A1 sign-off configuration with its ``[frozen]`` table
-- the replay run in the run list of ``design.json``
+- the sign-off of A1 (``signoff/maizuru_dsp_a1.toml``) and its record, which the release run makes
