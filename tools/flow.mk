@@ -127,7 +127,7 @@ pnr-def: $(LAYOUT_PLACED_DEF)
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(LAYOUT_VIEWS))
-LAYOUT_CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SDC=$(FUNC_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
+LAYOUT_CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SDC=$(LAYOUT_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(filter %.lib,$(LAYOUT_VIEWS))"
 
