@@ -422,7 +422,7 @@ A1 adds the ingest fairness rule and the per-thread replay flag of the interface
 cells only and changing mcon, met1 to met5 and vias alone. At THREADS = 6 it needs 8 flops and 41 gates
 near the port-0 arbiter, the squash logic and the status reply, which the two A1 spare groups and one band
 group provide. The RTL change is a patch in ``eco/``. The layout change is a scripted stage on A0's final
-routed database that cuts nine kept nets at their drivers, connects 50 spares and routes the touched nets
+routed database that cuts nine kept nets at their drivers, connects 55 spares and routes the touched nets
 again. The A1 netlist is proved equal to the patched RTL, and an XOR of the A0 and A1 layouts through li1
 is empty. eco/a1/README.rst gives the mapping, the stage and its results, and ``signoff/maizuru_dsp_a1.toml``
 signs A1 off with A0's limits and a ``[frozen]`` table that holds placement, base layers, clock trees, pins,

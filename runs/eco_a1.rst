@@ -3,8 +3,8 @@ Revision A1 on A0's spares
 
 Run eco-a1-1 applied the A1 change to the final routed database of route-t6-5 with ``make a1-gds``
 (flow/a1_eco.tcl, eco/a1/netlist.tcl), and then ran the flow's final report and GDS on it as the variant
-``a1``. The change cut nine nets at their A0 drivers, connected 50 spares and the tie-high output of one
-tie cell, and routed 84 nets again. The router reported no violation and the antenna check none.
+``a1``. The change cut nine nets at their A0 drivers, connected 55 spares (49 mapped cells and six
+reserve gates of the two A1 groups) and the tie-high output of one tie cell, and routed 89 nets again. The router reported no violation and the antenna check none.
 
 Changed nets
 ------------
@@ -68,7 +68,11 @@ both the grant and all of ``ls_squash``'s far loads. The port-0 path from ``core
 ``dmem_in_valid``, the lost-cycle compare, the squash and the grant into the inbound FIFO's read pointer
 then missed setup by 5.97 ns, with slews over 3 ns on ``core_rst_q`` and ``ls_squash``. Joining each read
 net at its nearest buffered copy brought the miss to 2.23 ns, and the port group's reserve NOR2, which
-now repeats ``ls_squash`` for the squash term and the flag decoders, brought it to +0.38 ns.
+repeats ``ls_squash`` for the squash term and the flag decoders, brought it to +0.38 ns. The electrical
+check of sign-off then failed 16 pins: the repeating NOR2 drove 105 fF against its 50 fF limit, and its
+net and the status select (a NOR3 into seven gates) reached slews of 1.37 and 1.41 ns. The reserve
+inverters and the reserve NAND2 and NOR2 wired as inverters now repeat both signals near their loads,
+which passed electrical (19 of 19) and slack (36 of 36) at +0.26 ns in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +81,16 @@ now repeats ``ls_squash`` for the squash term and the flag decoders, brought it 
      - A0 (route-t6-5)
      - A1, loads on roots
      - A1, nearest copies
+     - A1, repeated squash
      - A1 (eco-a1-1)
    * - setup
      - +1.54
      - -5.97
      - -2.23
      - +0.38
+     - +0.26
    * - hold
+     - +0.11
      - +0.11
      - +0.11
      - +0.11

@@ -474,10 +474,14 @@ and the edits of ``netlist.tcl``, then
 5. writes the database, which the flow's final report and GDS stages then take as the variant's
    ``6_1_fill.odb``.
 
-No cell is added, moved, resized or removed, and no buffer is inserted. The port group's reserve NOR2
-repeats ``ls_squash`` for its far loads (the squash term and the six flag decoders), so that the cell
-that forms the grant on the port-0 path drives nothing else. In run eco-a1-1 the stage used 50 spares,
-cut 9 nets and routed 84 again in about 10 s, with no routing or antenna violation.
+No cell is added, moved, resized or removed, and no buffer is inserted. Single-stage spares of the
+smallest size cannot drive far, so the reserve cells of the two A1 groups carry the signals that must
+travel. The port group's reserve NOR2 repeats ``ls_squash``, so that the cell that forms the grant on the
+port-0 path drives nothing else. Its reserve inverter carries that copy towards the squash term and the
+flag decoders, and the port group's reserve NAND2 and the flags group's reserve NOR2, each with both
+inputs on one net, turn it back near its loads. The flags group's reserve inverter and NAND2 buffer the
+status select for the seven entry-bit gates. In run eco-a1-1 the stage used 55 spares, cut 9 nets and
+routed 89 again in about 10 s, with no routing or antenna violation.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +499,13 @@ cut 9 nets and routed 84 again in about 10 s, with no routing or antenna violati
    * - four-state reset check on the A1 netlist (``make a1-xcheck``)
      - no control output unknown after reset
    * - worst slack in the flow's final report, slow corner, repair constraints
-     - setup +0.38 ns (A0 +1.54 ns), hold +0.11 ns (A0 +0.11 ns)
+     - setup +0.26 ns (A0 +1.54 ns), hold +0.11 ns (A0 +0.11 ns)
 
 The first version of the stage hung the new loads on the roots of ``core_rst_q`` and ``ls_squash``, and
 the port-0 path missed setup by 5.97 ns on slews of over 3 ns. Taking the nearest copy of each read net
-and the repeated ``ls_squash`` brought it to +0.38 ns.
+and the repeated ``ls_squash`` brought it to +0.38 ns, but sign-off then found the repeated ``ls_squash``
+and the status select over the 1.0 ns slew limit (up to 1.41 ns) and the repeating NOR2 over its load
+limit. The reserve gates as repeaters cleared both, at +0.26 ns.
 
 Not built yet
 =============
