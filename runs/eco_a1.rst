@@ -29,33 +29,39 @@ Spares used
    * - sdfxtp_1
      - 8
      - 190
+   * - nand2_1
+     - 9
+     - 95
+   * - inv_1
+     - 8
+     - 94
    * - a21o_1
      - 7
      - 0
-   * - nand2_1
+   * - nor2_1
      - 7
-     - 97
+     - 59
    * - a21oi_1
      - 6
      - 60
-   * - inv_1
-     - 6
-     - 96
    * - nand4_1
      - 6
      - 0
-   * - nor2_1
-     - 6
-     - 60
    * - nand3_1
      - 2
      - 0
    * - conb_1 (tie-high output)
      - 1
      - 96
-   * - nor3_1, xnor2_1
-     - 1 each
+   * - nor3_1
+     - 1
      - 0
+   * - xnor2_1
+     - 1
+     - 0
+   * - all
+     - 56
+     - 594
 
 The hand-off file maizuru_dsp_spares.txt of A1 lists each used spare with its function, and
 eco/a1/README.rst gives the mapping.

@@ -16,4 +16,5 @@ cts-t6-5,c0521bd,6,clock tree and repair in both modes,1.47,0,0.15,,,,runs/hold_
 grt-t6-5,c0521bd,6,global route,1.47,0,0.15,625 tracks over reduced capacity; 0 edges short,,,runs/hold_both_modes.rst
 route-t6-5,c0521bd,6,detailed route and final report,1.54,0,0.11,,0,341827,runs/spares_second.rst
 signoff-5,c0521bd,6,sign-off with --record (A0),2.131,0,0.073,,0,341827,runs/signoff_third.rst
-eco-a1-1,c0521bd,6,A1 metal change on route-t6-5 and final report,0.38,0,0.11,,0,,runs/eco_a1.rst
+eco-a1-1,9e979e1,6,A1 metal change on route-t6-5 and final report,0.26,0,0.11,,0,,runs/eco_a1.rst
+signoff-a1-1,9e979e1,6,sign-off with --record (A1),0.547,0,0.073,,0,341827,runs/signoff_third.rst

@@ -14,3 +14,18 @@ maizuru_dsp,setup_slack_ns,2.1312
 maizuru_dsp,synth_cells,25939
 maizuru_dsp,timed_endpoints,29399
 maizuru_dsp,wire_length_um,2.03643e+06
+maizuru_dsp_a1,bench_ingest_words_per_cycle,1
+maizuru_dsp_a1,bench_macs_per_cycle,2
+maizuru_dsp_a1,cell_area_um2,341827
+maizuru_dsp_a1,core_area_um2,4.24124e+06
+maizuru_dsp_a1,die_area_um2,4.32907e+06
+maizuru_dsp_a1,excepted_endpoints,636
+maizuru_dsp_a1,exceptions,18
+maizuru_dsp_a1,hold_slack_ns,0.073251
+maizuru_dsp_a1,max_delays_ns,12
+maizuru_dsp_a1,period_ns,12
+maizuru_dsp_a1,power_mw,85.2496
+maizuru_dsp_a1,setup_slack_ns,0.546517
+maizuru_dsp_a1,synth_cells,26065
+maizuru_dsp_a1,timed_endpoints,29415
+maizuru_dsp_a1,wire_length_um,2.03971e+06

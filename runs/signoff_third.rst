@@ -73,3 +73,25 @@ widest spacing 194.6 um) and the clock report.
 The SRAM timing, power and drop rest on the macros' typical-only views and the specification's macro
 power figures, so those numbers are estimates. The cell area grew by 10,000 um2 of slew repair at the
 50% margin.
+
+Revision A1
+-----------
+
+Run signoff-a1-1 was the sign-off command with ``--record`` on the A1 layout of eco-a1-1
+(``signoff/maizuru_dsp_a1.toml``, scripts of commit 9e979e1). It wrote the A1 rows of runs/signoff.csv.
+A first run on the layout before the reserve gates repeated the squash and status signals was stopped
+after its electrical check failed 16 pins on slew and one on load.
+
+::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS maizuru_dsp_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found no cell added, removed, moved or resized, and 103 nets routed again. The worst
+setup slack in func at ss is +0.547 ns, on the port-0 path through the A1 grant, against +2.131 ns in A0;
+every other figure of the table above is the same in A1 within the record's 2%.

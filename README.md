@@ -7,77 +7,97 @@ multiply-accumulates, two saturating 16x16 MACs an operation), an ALU/branch slo
 load/store slot. Three 512x32 SRAMs hold 512 packets and four 1024x8 SRAMs hold 4 KB of data. A stream
 engine on a 50 MHz fabric clock loads programs and data, controls threads, answers reads and carries
 thread messages out, through two 64-bit AXI4-Stream ports and asynchronous FIFOs. The block is
-implemented flat as the level `maizuru_dsp`.
+implemented flat as the level `maizuru_dsp` (revision A0). Revision A1 (`maizuru_dsp_a1`) adds a fairness
+rule on data-memory port 0 and per-thread replay flags as a metal-only change built from A0's spare
+cells (runs/maizuru_dsp_a1_routed.png).
 
 ![Routed layout](runs/maizuru_dsp_routed.png)
 
+## Release 1.0
+
+Both levels pass the sign-off command: `SIGNOFF PASS maizuru_dsp: 29 passed` (signoff-5) and
+`SIGNOFF PASS maizuru_dsp_a1: 30 passed` (signoff-a1-1), both recorded in runs/signoff.csv, and the
+project's own checks pass on both. The release run, `make release` on a clean checkout, has not yet been
+made at this commit, so release 1.0 is not yet named.
+
 ## Targets and results
 
-The sign-off command gives **SIGNOFF PASS** for A0 in run signoff-4, `make signoff` on a clean checkout of
-commit 9a0b1e2 (runs/signoff_second.rst), but the design is **not signed off**: the project's spare
-report fails, and revision A1 is not built. The figures below are those of signoff-4, which equal
-signoff-2's on commit 593393f, unless another run is named. Figures that rest on the SRAMs' typical-only
-Liberty (macro timing, power, IR drop) are estimates.
+Figures come from run signoff-5 for A0 (the sign-off command on the layout of route-t6-5, scripts of
+commit c0521bd) and signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layout, scripts of commit 9e979e1), unless another run is named. The run table is
+runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
+estimates.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV | +2.293 ns slack (func), +1.451 ns (shift) | signoff-4 |
-| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty | +0.118 ns (func), +0.034 ns (shift) | signoff-4 |
-| fab_clk | 20.0 ns, asynchronous, 0.6 ns uncertainty | met; every crossing has its listed scheme (7 of 7 items) | signoff-4 |
-| stream port budgets | 8.0 ns in and out | met (sdc, constrained, slack) | signoff-4 |
-| event and reset budgets | 5.4 ns | met; thread_event output slack +3.8 ns at ss | signoff-1 |
-| utilization at start | 45% | 45.02% | place-t6 |
-| outline | rectangle 1.25:1, long side south | core 2303.22 x 1841.44 um (1.251), die 2323.46 x 1863.20 um (4.329 mm2) | place-t6 |
-| layers | signals met1-met4, grid met4-met5 | no net above met4; supply on met1, met4, met5 | signoff-4 |
-| static IR drop | at most 3% per rail | 0.34% (6.1 mV) on VDD, estimate | signoff-4 |
-| scan | four balanced chains | 1,456, 1,455, 1,455, 1,455 flops; shift simulation passes | signoff-4 |
-| spares | at most 200 um apart, about 2% of cell area | 192.9 um apart; **3.26% of cell area (miss)** | signoff-4 |
-| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | signoff-4 |
-| size | about 37,000 cells, 4 to 6 threads | **26,139 cells at 6 threads (under)** | synth-t6 |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | signoff-4 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 | signoff-4 |
-| clock skew | registers at ports within 2% of the period or 300 ps | 0.208 ns port skew, 0.274 ns clock skew | signoff-4 |
-| power at tt, workload | | 84.7 mW, of which 56.5 mW in the SRAMs, estimate | signoff-4 |
+| Target | Specification | A0 | A1 | Run |
+|---|---|---|---|---|
+| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV | +2.131 ns (func), +3.470 ns (shift) | +0.547 ns (func), +3.470 ns (shift) | signoff-5, signoff-a1-1 |
+| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty, repaired in both modes | +0.073 ns (func), +0.073 ns (shift) | +0.073 ns (func), +0.073 ns (shift) | signoff-5, signoff-a1-1 |
+| fab_clk and crossings | 20.0 ns, asynchronous, 0.6 ns uncertainty | met; 7 of 7 crossing items | met; 7 of 7 | signoff-5, signoff-a1-1 |
+| port budgets | stream 8.0 ns in and out, events and resets 5.4 ns | met (sdc, constrained, slack) | met | signoff-5, signoff-a1-1 |
+| utilization at start | 45% | 45.01% | same cells | place-t6-5 |
+| outline (goal die area at most 4,330,000 um2) | rectangle 1.25:1, long side south | die 2323.46 x 1863.20 um, 4,329,070.7 um2; core 2303.22 x 1841.44 um | unchanged (frozen) | signoff-5, signoff-a1-1 |
+| layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | signoff-5, signoff-a1-1 |
+| static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343% (6.17 mV), estimate | signoff-5, signoff-a1-1 |
+| scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; shift simulation passes | signoff-5, eco-a1-1 |
+| spares | at most 200 um apart, about 2% of cell area, enough for A1 | 97 groups, 194.6 um widest spacing, 2.06% of cell area, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 595 spares left | route-t6-5, eco-a1-1 |
+| revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty on 33 layers; frozen placement, base layers, clock trees, pins and outline | eco-a1-1, signoff-a1-1 |
+| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | signoff-5, signoff-a1-1 |
+| size | planned 26,150 cells (customer's estimate about 37,000), ceiling 52,300 | 25,939 cells at 6 threads | 26,065 cells in its own synthesis; layout as A0 | signoff-5, signoff-a1-1 |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | 0 markers, clean, 0 | signoff-5, signoff-a1-1 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 93.3%, 100% of control | 100%, 100%; 93.3%, 100% of control | signoff-5, signoff-a1-1 |
+| clock skew | registers at ports within 2% of the period or 300 ps | 0.229 ns port skew, 0.288 ns clock skew | 0.229 ns port skew, 0.288 ns clock skew | signoff-5, signoff-a1-1 |
+| power at tt, workload | | 85.2 mW, of which 56.5 mW in the SRAMs, estimate | 85.2 mW, estimate | signoff-5, signoff-a1-1 |
+
+Size. The customer's text estimated about 37,000 cells. The first synthesis gave 26,152 at six threads,
+the largest accepted count, because the plan's unit estimates assumed a larger register file, stream
+engine and decoders than the RTL needs (doc/plan.rst, Size). The planned size was corrected to 26,150
+cells, and the locked cells limit of 52,300 is twice that. No logic was added or cut for the size. The
+netlist now signed off has 25,939 cells by the sign-off count, about 200 fewer than the first
+synthesis, because synthesis keeps the nets that A1 cuts whole.
 
 ## Status
 
-Closed: the specification, reference model, full RTL and testbench; Murphi models of the stream protocol
-and the pipeline; constraints of both modes; synthesis at THREADS = 6; floorplan, pins, grid, scan,
-spares, clock trees, routing and GDS; the hand-off views; CI through placement with equivalence and the
-early sign-off. In signoff-2 every check of the sign-off command passed except record, which had no
-runs/signoff.csv yet, and the project's own scan shift, four-state, placed-design and clock checks
-passed. A recording run on the same build (signoff-3) wrote runs/signoff.csv. Then `make signoff` on a
-clean checkout of 9a0b1e2 (signoff-4) rebuilt the same layout to the same figures and gave
-`SIGNOFF PASS maizuru_dsp: 30 passed`, with the scan shift, four-state, placed-design and clock checks
-passing and the spare report failing on share.
+Closed:
 
-Open, each in signoff/pending with its figure:
+- A0 at the frozen outline: SIGNOFF PASS with the die-area goal (4,329,070.7 against 4,330,000 um2). The
+  project's own scan shift, four-state reset check, placed-design check, spare report and clock report
+  pass (runs/signoff_third.rst).
+- Spare groups sized for A1: 97 groups at 2.06% of cell area, at most 194.6 um apart, with the A1 logic
+  mapped onto spares within 99 um of the nets that it joins (runs/spares_second.rst, doc/plan.rst).
+- Hold repaired by the flow in both modes, through repair constraints that leave the scan ports free
+  (runs/hold_both_modes.rst).
+- Layout stages keyed on the content of their own inputs, so a run restarts from the stage that changed.
+- Size: cells by unit against the plan (doc/plan.rst, runs/synth_units.rst).
+- Revision A1 as a metal-only change from A0's spares: proved equal to the patched RTL, XOR through li1
+  empty, frozen placement, base layers, clock trees, pins and outline, and SIGNOFF PASS with the A1 limits
+  (runs/eco_a1.rst).
+- Hand-off views of both revisions (`make handoff`), with constraints that need no sign-off helper.
+- The testbench at four and five threads (`make bench-threads`, in CI).
 
-- the spare groups take 3.26% of the cell area, against about 2%, because the netlist is 29% under the
-  planned size while the 200 um pitch fixes the number of groups; the north band and the macro channels
-  hold no group;
-- the design has 26,139 cells against the customer's estimate of about 37,000 (six threads, the largest
-  accepted count);
-- revision A1: the RTL patch (eco/a1) and its testbench run exist, and every bench run passes on the
-  patched RTL (`make a1-bench`), but the metal-only ECO from spares, the equivalence of the A1 netlist
-  with the patched RTL, the A0 against A1 XOR and the A1 sign-off configuration are not built.
+Open: nothing stands in signoff/pending. The release run is still to be made (see above). The SRAM
+timing, power and IR figures stay estimates, because the macros have typical views only.
 
 Design review: doc/design_review.rst. Specification: doc/interface.rst. Plan: doc/plan.rst. Integration:
-doc/integration.rst. Run table: runs/runs.csv.
+doc/integration.rst. Revision A1: eco/a1/README.rst. Run table: runs/runs.csv.
 
 ## Using the repository
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the testbench, coverage
-and mutants through the sign-off command, synthesis and placement, equivalence of the synthesized and
-placed netlists with the RTL, the early sign-off on the placed DEF, the placed-design check, and the
-project's own checks on their bad inputs. It takes about six minutes.
+and mutants through the sign-off command, the testbench at four and five threads with its bad cases,
+synthesis and placement, equivalence of the synthesized and placed netlists with the RTL, the early
+sign-off on the placed DEF, the placed-design check with the spare report and its A1 mapping, and the
+project's own checks on their bad inputs. It takes about ten minutes.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at THREADS = 6 into build/synth |
 | `make pnr` | floorplan through detailed placement, placed DEF and the placed-design check |
 | `make pnr-gds` | clock trees, repair, routing, antennas, fill and GDS |
-| `make signoff` | the level from synthesis to GDS, the sign-off command, and the project's own checks |
+| `make signoff` | both levels: A0 from synthesis to GDS, the sign-off command and the project's own checks, then the A1 change on A0's routed database, its sign-off, equivalence, XOR, scan shift and four-state check |
+| `make release` | `make signoff` with the release bars of the sign-off command |
+| `make handoff` | the hand-off views of A0 and A1 in build/handoff/a0 and build/handoff/a1 |
+| `make bench-threads` | the testbench at THREADS = 4 and 5 |
+| `make a1-gds` | the A1 change on A0's routed database, to GDS |
+| `make unit-counts` | cells by unit with the units kept apart in synthesis |
 | `make model` | the Murphi models of the stream protocol and the pipeline (outside CI; needs rumur) |
 
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD,
