@@ -213,8 +213,9 @@ two documents.
      - The plan's spare count was inconsistent, and the north band and channels hold no group.
      - moderate
      - Count corrected to the placed 104 groups; every placed cell is within 133 um of a group and
-       neighbours are at most 192.9 um apart. The north band and channels stay without groups, which is
-       listed as open.
+       neighbours are at most 192.9 um apart. The groups were then redesigned: 97 groups now cover the
+       north band and every channel as well, at 2.06% of cell area, and hold the A1 logic beside the nets
+       that it joins (runs/spares_second.rst).
      - spare report (``make signoff``)
    * - R3-5
      - A deep instruction write pipeline could let a later thread-control command start a thread before

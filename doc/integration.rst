@@ -56,7 +56,7 @@ block's own insertion delay.
 Test
 ====
 
-There are four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,456, 1,455, 1,455 and 1,455 flops.
+There are four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,453, 1,453, 1,453 and 1,452 flops.
 Chain 3 holds the ``core_clk`` flops first and the ``fab_clk`` flops after a lockup latch, so both clocks
 must pulse together in shift. ``scan_en`` is high for shift and low for capture and functional operation,
 and ``scan_out`` is low while ``scan_en`` is low.

@@ -359,7 +359,7 @@ strap ends has the other half. The measured drop is in the run records.
 Scan and spares
 ===============
 
-There are four scan chains of equal length within one flop (1,456, 1,455, 1,455 and 1,455 flops at
+There are four scan chains of equal length within one flop (1,453, 1,453, 1,453 and 1,452 flops at
 THREADS = 6, spares included). Every flop is scanned, spares included. Each
 chain keeps one clock's flops together, and a lockup latch stands where a chain passes from core_clk to
 fab_clk flops. No chain ends on a synchronizer's first stage. Flops are swapped after the floorplan and
