@@ -47,9 +47,9 @@ Timing budgets
 The stream ports have 8.0 ns outside the block on ``fab_clk``, input and output, measured from the mean
 clock arrival at the block's port registers. Inside the block they are met with the margins in the run
 records. The project's constraints take the port budgets from that arrival through the sign-off
-command's helper. The hand-off constraints of each mode (``maizuru_dsp_func.sdc``, ``maizuru_dsp_shift.sdc``)
+command's sdc.tcl. The hand-off constraints of each mode (``maizuru_dsp_func.sdc``, ``maizuru_dsp_shift.sdc``)
 give the arrival as numbers measured on the routed block instead, the slow corner's for maximum delays
-and the fast corner's for minimum delays, so that a chip flow reads them without the helper. The timing
+and the fast corner's for minimum delays, so that a chip flow reads them without sdc.tcl. The timing
 models are written from the routed block with its clock trees, so the chip times the ports against the
 block's own insertion delay.
 

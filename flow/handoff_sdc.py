@@ -1,5 +1,5 @@
 """Writes a mode's constraints for hand-off, with the port budgets counted from numbers in place of the
-sign-off helper's reference registers."""
+reference registers of the sign-off command's sdc.tcl."""
 
 import re
 import sys

@@ -1,4 +1,4 @@
-# a hand-off constraints file, read against the routed netlist with no helper on hand
+# a hand-off constraints file, read against the routed netlist without the sign-off command's sdc.tcl
 foreach lib $::env(HANDOFF_SDC_LIBS) {
   read_liberty $lib
 }

@@ -70,7 +70,7 @@ Closed:
 - Revision A1 as a metal-only change from A0's spares: proved equal to the patched RTL, XOR through li1
   empty, frozen placement, base layers, clock trees, pins and outline, and SIGNOFF PASS with the A1 limits
   (runs/eco_a1.rst).
-- Hand-off views of both revisions (`make handoff`), with constraints that need no sign-off helper.
+- Hand-off views of both revisions (`make handoff`), with constraints that need none of the sign-off command's procedures.
 - The testbench at four and five threads (`make bench-threads`, in CI).
 
 Open: nothing stands in signoff/pending. The release run is still to be made (see above). The SRAM
