@@ -262,7 +262,7 @@ handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-sdc-check
 
-# the hand-off constraints must read cleanly without the sign-off helper, each mode in a session of its own
+# the hand-off constraints must read cleanly without the sign-off command's sdc.tcl, each mode in a session of its own
 handoff-sdc-check:
 	@for mode in func shift; do \
 	  sdc=$(HANDOFF_DIR)/maizuru_dsp_$$mode.sdc; log=$(HANDOFF_WORK)/sdc_check_$$mode.log; \
@@ -273,14 +273,14 @@ handoff-sdc-check:
 	    || grep -q '/opt/signoff\|at_mean_arrival\|reference_pin' $$sdc; then \
 	    echo "FAIL $$sdc, see $$log"; exit 1; \
 	  fi; \
-	  echo "$$sdc: read without the helper and without warning, 2 clocks"; \
+	  echo "$$sdc: read without sdc.tcl and without warning, 2 clocks"; \
 	done
 
 $(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
-# the sign-off helper's reference registers become the arrivals measured on this layout
+# the reference registers of the sign-off command's sdc.tcl become the arrivals measured on this layout
 $(HANDOFF_DIR)/maizuru_dsp_%.sdc: constraints/maizuru_dsp_%.sdc flow/handoff_sdc.py \
   $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt
 	mkdir -p $(@D)
@@ -319,12 +319,12 @@ handoff-check: $(HANDOFF_FILES)
 	  openroad -no_init -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1; \
 	  status=$$?; sed -n '/^FAIL/p; /^file /,$$p' $(HANDOFF_WORK)/check.log; exit $$status
 
-# the constraints check must fail on the project's own constraints, which source the helper
+# the constraints check must fail on the project's own constraints, which source sdc.tcl
 handoff-sdc-check-cases: $(HANDOFF_FILES)
 	mkdir -p $(HANDOFF_WORK)/bad_sdc
 	cp constraints/maizuru_dsp_func.sdc constraints/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_sdc/
 	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/bad_sdc.log 2>&1; then \
-	  echo "the constraints check passed constraints that name the helper"; exit 1; \
+	  echo "the constraints check passed constraints that source sdc.tcl"; exit 1; \
 	else \
 	  grep '^FAIL' $(HANDOFF_WORK)/bad_sdc.log; echo "the constraints check failed them, as it must"; \
 	fi
