@@ -18,3 +18,5 @@ route-t6-5,c0521bd,6,detailed route and final report,1.54,0,0.11,,0,341827,runs/
 signoff-5,c0521bd,6,sign-off with --record (A0),2.131,0,0.073,,0,341827,runs/signoff_third.rst
 eco-a1-1,9e979e1,6,A1 metal change on route-t6-5 and final report,0.26,0,0.11,,0,,runs/eco_a1.rst
 signoff-a1-1,9e979e1,6,sign-off with --record (A1),0.547,0,0.073,,0,341827,runs/signoff_third.rst
+signoff-6,94d5322,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_0.rst
+signoff-a1-2,94d5322,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_0.rst

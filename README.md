@@ -15,16 +15,19 @@ cells (runs/maizuru_dsp_a1_routed.png).
 
 ## Release 1.0
 
-Both levels pass the sign-off command: `SIGNOFF PASS maizuru_dsp: 29 passed` (signoff-5) and
-`SIGNOFF PASS maizuru_dsp_a1: 30 passed` (signoff-a1-1), both recorded in runs/signoff.csv, and the
-project's own checks pass on both. The release run, `make release` on a clean checkout, has not yet been
-made at this commit, so release 1.0 is not yet named.
+Release 1.0 is commit 94d5322. `make release` on a clean checkout of that commit rebuilt both revisions
+from the committed files and gave `SIGNOFF PASS maizuru_dsp: 30 passed` (run signoff-6) and
+`SIGNOFF PASS maizuru_dsp_a1: 31 passed` (run signoff-a1-2) with the sign-off command's release bars, the
+record check passing at both levels, and every one of the project's own checks passing: 12 of 12 steps
+(runs/release_1_0.rst). `make handoff` then built the views of both revisions. Both designs are signed
+off. Later commits change documents and the wording of comments and messages only.
 
 ## Targets and results
 
 Figures come from run signoff-5 for A0 (the sign-off command on the layout of route-t6-5, scripts of
-commit c0521bd) and signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layout, scripts of commit 9e979e1), unless another run is named. The run table is
-runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
+commit c0521bd) and signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layout, scripts of commit
+9e979e1), unless another run is named. The release runs signoff-6 and signoff-a1-2 on commit 94d5322
+gave the same figures to the last digit. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
 estimates.
 
 | Target | Specification | A0 | A1 | Run |
@@ -73,8 +76,13 @@ Closed:
 - Hand-off views of both revisions (`make handoff`), with constraints that need none of the sign-off command's procedures.
 - The testbench at four and five threads (`make bench-threads`, in CI).
 
-Open: nothing stands in signoff/pending. The release run is still to be made (see above). The SRAM
-timing, power and IR figures stay estimates, because the macros have typical views only.
+- Release 1.0: `make release` on a clean checkout of 94d5322, both levels SIGNOFF PASS under the release
+  bars, every own check passing.
+
+Open: nothing stands in signoff/pending. The SRAM timing, power and IR figures stay estimates, because the
+macros have typical views only. The hand-off constraints use Tcl's `expr` and `dict` for the port budgets,
+so a flow that reads SDC without Tcl needs them expanded. THREADS = 4 runs skip three set-ups that need a
+fifth thread or an idle slot (tb/README.rst).
 
 Design review: doc/design_review.rst. Specification: doc/interface.rst. Plan: doc/plan.rst. Integration:
 doc/integration.rst. Revision A1: eco/a1/README.rst. Run table: runs/runs.csv.
