@@ -27,8 +27,8 @@ off. Later commits change documents and the wording of comments and messages onl
 Figures come from run signoff-5 for A0 (the sign-off command on the layout of route-t6-5, scripts of
 commit c0521bd) and signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layout, scripts of commit
 9e979e1), unless another run is named. The release runs signoff-6 and signoff-a1-2 on commit 94d5322
-gave the same figures to the last digit. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
-estimates.
+gave the same figures to the last digit. The run table is runs/runs.csv. Figures that rest on the
+SRAMs' typical-only Liberty (macro timing, power, IR drop) are estimates.
 
 | Target | Specification | A0 | A1 | Run |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ estimates.
 | layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | signoff-5, signoff-a1-1 |
 | static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343% (6.17 mV), estimate | signoff-5, signoff-a1-1 |
 | scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; shift simulation passes | signoff-5, eco-a1-1 |
-| spares | at most 200 um apart, about 2% of cell area, enough for A1 | 97 groups, 194.6 um widest spacing, 2.06% of cell area, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 595 spares left | route-t6-5, eco-a1-1 |
+| spares | at most 200 um apart, about 2% of cell area, enough for A1 | 97 groups, 194.6 um widest spacing, 2.06% of cell area, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 spare cells left | route-t6-5, eco-a1-1 |
 | revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty on 33 layers; frozen placement, base layers, clock trees, pins and outline | eco-a1-1, signoff-a1-1 |
 | throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | signoff-5, signoff-a1-1 |
 | size | planned 26,150 cells (customer's estimate about 37,000), ceiling 52,300 | 25,939 cells at 6 threads | 26,065 cells in its own synthesis; layout as A0 | signoff-5, signoff-a1-1 |
@@ -73,9 +73,9 @@ Closed:
 - Revision A1 as a metal-only change from A0's spares: proved equal to the patched RTL, XOR through li1
   empty, frozen placement, base layers, clock trees, pins and outline, and SIGNOFF PASS with the A1 limits
   (runs/eco_a1.rst).
-- Hand-off views of both revisions (`make handoff`), with constraints that need none of the sign-off command's procedures.
+- Hand-off views of both revisions (`make handoff`), with constraints that need none of the sign-off
+  command's procedures.
 - The testbench at four and five threads (`make bench-threads`, in CI).
-
 - Release 1.0: `make release` on a clean checkout of 94d5322, both levels SIGNOFF PASS under the release
   bars, every own check passing.
 
@@ -118,8 +118,9 @@ from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | testbench, reference model, SRAM simulation models, Murphi models |
-| `constraints/` | one SDC a mode (func, shift) |
+| `constraints/` | one SDC a mode (func, shift), and what the flow's repair constraints add to func |
 | `flow/` | layout settings and scripts: floorplan, macros, pins, grid, scan, spares, tree, routing |
+| `eco/a1/` | revision A1: RTL patch, its parts and spare mapping, the netlist edits of the metal change |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs they are seen to fail on |
 | `signoff/` | sign-off configuration, the specification's limits, pending misses |
 | `doc/` | plan, interface specification, design review, integration notes |
