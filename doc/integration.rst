@@ -49,7 +49,9 @@ clock arrival at the block's port registers. Inside the block they are met with 
 records. The project's constraints take the port budgets from that arrival through the sign-off
 command's sdc.tcl. The hand-off constraints of each mode (``maizuru_dsp_func.sdc``, ``maizuru_dsp_shift.sdc``)
 give the arrival as numbers measured on the routed block instead, the slow corner's for maximum delays
-and the fast corner's for minimum delays, so that a chip flow reads them without sdc.tcl. The timing
+and the fast corner's for minimum delays, so that a chip flow reads them without sdc.tcl. They are plain
+SDC, written back by sta from the project's constraints, so every port delay is one number with its
+clock and every exception names its cells. The timing
 models are written from the routed block with its clock trees, so the chip times the ports against the
 block's own insertion delay.
 
