@@ -261,19 +261,34 @@ handoff: pnr-gds a1-gds
 handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-sdc-check
+	$(MAKE) --no-print-directory handoff-check-cases
+	$(MAKE) --no-print-directory handoff-sdc-check-cases
 
-# the hand-off constraints must read cleanly without the sign-off command's sdc.tcl, each mode in a session of its own
+# the hand-off constraints must read cleanly without the sign-off command's sdc.tcl, each mode in a session of
+# its own, hold no Tcl beyond object queries, and give every endpoint the slack that the numeric constraints
+# they were written from give
+HANDOFF_SDC_TCL := /opt/signoff|at_mean_arrival|reference_pin|\$$[a-z]|\[expr|\bdict\b|\{\*\}|^ *(set|foreach|if|source|proc)[[:space:]]
+HANDOFF_SDC_LOGS = $(HANDOFF_WORK)
 handoff-sdc-check:
 	@for mode in func shift; do \
-	  sdc=$(HANDOFF_DIR)/maizuru_dsp_$$mode.sdc; log=$(HANDOFF_WORK)/sdc_check_$$mode.log; \
-	  HANDOFF_SDC_LIBS="$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(LAYOUT_VIEWS))" \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$sdc sta -no_init -exit flow/handoff_sdc_check.tcl \
-	    > $$log 2>&1; \
-	  if [ $$? -ne 0 ] || grep -q -i 'warning\|error' $$log || ! grep -q '^clocks: 2' $$log \
-	    || grep -q '/opt/signoff\|at_mean_arrival\|reference_pin' $$sdc; then \
-	    echo "FAIL $$sdc, see $$log"; exit 1; \
+	  sdc=$(HANDOFF_DIR)/maizuru_dsp_$$mode.sdc; log=$(HANDOFF_SDC_LOGS)/sdc_check_$$mode.log; \
+	  numeric=$(HANDOFF_WORK)/maizuru_dsp_$$mode.numeric.sdc; numeric_log=$(HANDOFF_SDC_LOGS)/sdc_check_$$mode.numeric.log; \
+	  HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$sdc \
+	    sta -no_init -exit flow/handoff_sdc_check.tcl > $$log 2>&1; status=$$?; \
+	  HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$numeric \
+	    sta -no_init -exit flow/handoff_sdc_check.tcl > $$numeric_log 2>&1 || status=1; \
+	  if [ $$status -ne 0 ] || grep -q -i 'warning\|error' $$log || ! grep -q '^clocks: 2' $$log \
+	    || grep -q -E '$(HANDOFF_SDC_TCL)' $$sdc; then \
+	    echo "FAIL $$sdc, see $$log"; grep -n -E '$(HANDOFF_SDC_TCL)' $$sdc | head -5; exit 1; \
 	  fi; \
-	  echo "$$sdc: read without sdc.tcl and without warning, 2 clocks"; \
+	  if ! cmp -s $$log $$numeric_log; then \
+	    echo "FAIL $$sdc: endpoint slacks differ from $$numeric"; diff $$log $$numeric_log | head -10; exit 1; \
+	  fi; \
+	  if [ $$(grep -c '^[^ ].* [-0-9.]* *(\(MET\|VIOLATED\))' $$log) -lt 1000 ]; then \
+	    echo "FAIL $$sdc: fewer than 1000 endpoint slacks reported"; exit 1; \
+	  fi; \
+	  echo "$$sdc: plain SDC, read without sdc.tcl and without warning, 2 clocks," \
+	    "$$(grep -c '(MET)\|(VIOLATED)' $$log) endpoint slacks as in the numeric constraints"; \
 	done
 
 $(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
@@ -281,11 +296,24 @@ $(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
 	cp $< $@
 
 # the reference registers of the sign-off command's sdc.tcl become the arrivals measured on this layout
-$(HANDOFF_DIR)/maizuru_dsp_%.sdc: constraints/maizuru_dsp_%.sdc flow/handoff_sdc.py \
+.PRECIOUS: $(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc
+$(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc: constraints/maizuru_dsp_%.sdc flow/handoff_sdc.py \
   $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt
 	mkdir -p $(@D)
 	python3 flow/handoff_sdc.py $< $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt \
 	  $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt $@
+
+# then sta writes them back as plain SDC, with every variable, loop and expression resolved; the driving
+# cell and the SRAM derates name no library, as in the project's constraints, so that the file reads at
+# every corner
+HANDOFF_SDC_LIBS = $(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(LAYOUT_VIEWS))
+$(HANDOFF_DIR)/maizuru_dsp_%.sdc: $(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc $(HANDOFF_DIR)/maizuru_dsp.v \
+  flow/handoff_sdc_write.tcl
+	HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC_SOURCE=$< \
+	  HANDOFF_SDC=$@.tmp sta -no_init -exit flow/handoff_sdc_write.tcl > $(HANDOFF_WORK)/sdc_write_$*.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/sdc_write_$*.log; exit 1; }
+	sed -e '/^set_driving_cell/s/ -library [^ ]*//' -e 's/get_lib_cells {[^/{}]*\//get_lib_cells {*\//' $@.tmp > $@
+	rm -f $@.tmp
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -323,10 +351,19 @@ handoff-check: $(HANDOFF_FILES)
 handoff-sdc-check-cases: $(HANDOFF_FILES)
 	mkdir -p $(HANDOFF_WORK)/bad_sdc
 	cp constraints/maizuru_dsp_func.sdc constraints/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_sdc/
-	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/bad_sdc.log 2>&1; then \
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_sdc HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/bad_sdc.log 2>&1; then \
 	  echo "the constraints check passed constraints that source sdc.tcl"; exit 1; \
 	else \
 	  grep '^FAIL' $(HANDOFF_WORK)/bad_sdc.log; echo "the constraints check failed them, as it must"; \
+	fi
+	mkdir -p $(HANDOFF_WORK)/bad_delay
+	cp $(HANDOFF_DIR)/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_delay/
+	python3 tests/cases/raise_output_delay.py $(HANDOFF_DIR)/maizuru_dsp_func.sdc $(HANDOFF_WORK)/bad_delay/maizuru_dsp_func.sdc
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_delay HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/bad_delay > $(HANDOFF_WORK)/bad_delay.log 2>&1; then \
+	  echo "the constraints check passed a stream output delay 1 ns above its budget"; exit 1; \
+	else \
+	  grep '^FAIL' $(HANDOFF_WORK)/bad_delay.log; grep -q 'slacks differ' $(HANDOFF_WORK)/bad_delay.log && \
+	  echo "the constraints check failed an output delay 1 ns off, as it must"; \
 	fi
 
 # the check must fail on a model that lacks a port and on an abstract of the wrong size with met4 open
