@@ -29,6 +29,8 @@ with open(source) as lines:
         if line.strip() == "source /opt/signoff/sdc.tcl":
             out.append("# mean clock arrival at the registers of the routed layout (ns): slow corner for maximum")
             out.append("# delays, fast corner for minimum delays")
+            for clock in sorted(slow):
+                out.append(f"#   {clock}: max {slow[clock]:.4f}, min {fast[clock]:.4f}")
             out.append(f"set clock_arrival {{{table}}}")
             continue
         match = reference.match(line)

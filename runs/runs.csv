@@ -20,3 +20,5 @@ eco-a1-1,9e979e1,6,A1 metal change on route-t6-5 and final report,0.26,0,0.11,,0
 signoff-a1-1,9e979e1,6,sign-off with --record (A1),0.547,0,0.073,,0,341827,runs/signoff_third.rst
 signoff-6,94d5322,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_0.rst
 signoff-a1-2,94d5322,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_0.rst
+signoff-7,a2086f6,6,make signoff with an empty build folder on a replaced machine (A0),2.131,0,0.073,,0,341827,runs/rebuild_1_0.rst
+signoff-a1-3,a2086f6,6,make signoff with an empty build folder on a replaced machine (A1),0.547,0,0.073,,0,341827,runs/rebuild_1_0.rst

@@ -20,7 +20,10 @@ from the committed files and gave `SIGNOFF PASS maizuru_dsp: 30 passed` (run sig
 `SIGNOFF PASS maizuru_dsp_a1: 31 passed` (run signoff-a1-2) with the sign-off command's release bars, the
 record check passing at both levels, and every one of the project's own checks passing: 12 of 12 steps
 (runs/release_1_0.rst). `make handoff` then built the views of both revisions. Both designs are signed
-off. Later commits change documents and the wording of comments and messages only.
+off. On a replaced build machine with an empty build folder, `make signoff` at commit a2086f6 gave the
+same figures to the last digit (runs signoff-7 and signoff-a1-3, runs/rebuild_1_0.rst). Later commits
+change the hand-off constraints, which are now plain SDC, documents and the wording of comments and
+messages. None of them changes the design, the constraints or the layout scripts.
 
 ## Targets and results
 
@@ -73,16 +76,16 @@ Closed:
 - Revision A1 as a metal-only change from A0's spares: proved equal to the patched RTL, XOR through li1
   empty, frozen placement, base layers, clock trees, pins and outline, and SIGNOFF PASS with the A1 limits
   (runs/eco_a1.rst).
-- Hand-off views of both revisions (`make handoff`), with constraints that need none of the sign-off
-  command's procedures.
+- Hand-off views of both revisions (`make handoff`). The constraints are plain SDC that needs none of the
+  sign-off command's procedures, and every endpoint slack is checked against the project's constraints
+  with the measured arrivals (runs/rebuild_1_0.rst).
 - The testbench at four and five threads (`make bench-threads`, in CI).
 - Release 1.0: `make release` on a clean checkout of 94d5322, both levels SIGNOFF PASS under the release
   bars, every own check passing.
 
 Open: nothing stands in signoff/pending. The SRAM timing, power and IR figures stay estimates, because the
-macros have typical views only. The hand-off constraints use Tcl's `expr` and `dict` for the port budgets,
-so a flow that reads SDC without Tcl needs them expanded. THREADS = 4 runs skip three set-ups that need a
-fifth thread or an idle slot (tb/README.rst).
+macros have typical views only. THREADS = 4 runs skip three set-ups that need a fifth thread or an idle
+slot (tb/README.rst).
 
 Design review: doc/design_review.rst. Specification: doc/interface.rst. Plan: doc/plan.rst. Integration:
 doc/integration.rst. Revision A1: eco/a1/README.rst. Run table: runs/runs.csv.
