@@ -312,7 +312,9 @@ $(HANDOFF_DIR)/maizuru_dsp_%.sdc: $(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc $(HA
 	HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC_SOURCE=$< \
 	  HANDOFF_SDC=$@.tmp sta -no_init -exit flow/handoff_sdc_write.tcl > $(HANDOFF_WORK)/sdc_write_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/sdc_write_$*.log; exit 1; }
-	sed -e '/^set_driving_cell/s/ -library [^ ]*//' -e 's/get_lib_cells {[^/{}]*\//get_lib_cells {*\//' $@.tmp > $@
+	{ echo '# plain SDC written by sta from $(notdir $<), made by flow/handoff_sdc.py'; \
+	  sed -n '/^# mean clock arrival/,/^set clock_arrival/{/^#/p}' $<; \
+	  sed -e '/^set_driving_cell/s/ -library [^ ]*//' -e 's/get_lib_cells {[^/{}]*\//get_lib_cells {*\//' $@.tmp; } > $@
 	rm -f $@.tmp
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl
