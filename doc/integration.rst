@@ -47,13 +47,37 @@ Timing budgets
 The stream ports have 8.0 ns outside the block on ``fab_clk``, input and output, measured from the mean
 clock arrival at the block's port registers. Inside the block they are met with the margins in the run
 records. The project's constraints take the port budgets from that arrival through the sign-off
-command's sdc.tcl. The hand-off constraints of each mode (``maizuru_dsp_func.sdc``, ``maizuru_dsp_shift.sdc``)
-give the arrival as numbers measured on the routed block instead, the slow corner's for maximum delays
-and the fast corner's for minimum delays, so that a chip flow reads them without sdc.tcl. They are plain
-SDC, written back by sta from the project's constraints, so every port delay is one number with its
-clock and every exception names its cells. The timing
-models are written from the routed block with its clock trees, so the chip times the ports against the
-block's own insertion delay.
+command's sdc.tcl. The hand-off constraints give the arrival as a number measured on the routed block
+instead, so that a chip flow reads them without sdc.tcl. The arrival differs by corner, so there is one
+file for each mode and corner (``maizuru_dsp_func_ss_100C_1v60.sdc`` and so on), and each corner's
+analysis must read its own file. They are plain SDC, written back by sta from the project's constraints,
+so every port delay is one number with its clock and every exception names its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` arrival (ns)
+     - ``fab_clk`` arrival (ns)
+   * - ss_100C_1v60
+     - 3.021
+     - 3.111
+   * - tt_025C_1v80
+     - 1.640
+     - 1.720
+   * - ff_n40C_1v95
+     - 1.092
+     - 1.155
+
+The figures are A0's. A1's differ by at most 0.5 ps.
+
+The timing models are written from the routed block with its clock trees, so the chip times the ports
+against the block's own insertion delay. Their setup and hold arcs already hold the block's 5% derate,
+and their clock-to-output arcs hold nominal delays, so the chip must apply its own cell derate to the
+block's instance as to any cell. With the same derate, every port slack through the model came within
+3.2 ps on the optimistic side and 45 ps on the pessimistic side of the flat block with its parasitics
+(runs/handoff_views.rst). The netlist without supplies keeps the antenna diodes, whose pins the SPEF
+names.
 
 Test
 ====

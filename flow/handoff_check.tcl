@@ -23,16 +23,21 @@ foreach bterm [$block getBTerms] {
   dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
 }
 set physical_only 0
+set diodes 0
 foreach inst [$block getInsts] {
-  if {[regexp {^CORE_(SPACER|WELLTAP|ANTENNACELL)} [[$inst getMaster] getType]]} {
+  set type [[$inst getMaster] getType]
+  if {[regexp {^CORE_(SPACER|WELLTAP)} $type]} {
     incr physical_only
+  }
+  if {$type eq "CORE_ANTENNACELL"} {
+    incr diodes
   }
 }
 if {$physical_only > 0} {
-  fail "netlist: $physical_only fill, tap or diode cells"
+  fail "netlist: $physical_only fill or tap cells"
 }
 dict set results [file tail $::env(HANDOFF_NETLIST)] \
-  "[dict size $ports] ports, [llength [$block getInsts]] cells, $physical_only physical-only"
+  "[dict size $ports] ports, [llength [$block getInsts]] cells ($diodes diodes), $physical_only physical-only"
 
 # die of the final layout
 set def [open $::env(HANDOFF_DEF)]
@@ -167,8 +172,9 @@ set contents {
   *.gds "final layout"
   *.pg.v "netlist with supplies, fill left out"
   *.spef "parasitics of the corner"
-  *_func.sdc "func mode"
-  *_shift.sdc "shift mode"
+  *_func_*.sdc "func mode at the corner"
+  *_shift_*.sdc "shift mode at the corner"
+  *_spares.txt "spares with place, state and function"
 }
 puts ""
 puts [format "%-32s %8s  %s" file MB contents]

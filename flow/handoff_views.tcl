@@ -2,8 +2,8 @@ read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 
 # physical-only masters
-# Fill cells hold no devices, so only they stay out of the netlist with power pins. Taps and diodes are
-# kept there for LVS at the top.
+# Fill cells hold no devices, so only they stay out of the netlist with power pins. Taps are kept there
+# for LVS at the top. Diodes stay in both netlists, because the SPEF holds their pins.
 set physical_only {}
 set fill {}
 foreach lib [[ord::get_db] getLibs] {
@@ -18,7 +18,7 @@ foreach lib [[ord::get_db] getLibs] {
     if {$type eq "CORE_SPACER"} {
       lappend fill [$master getName]
     }
-    if {$signals == 0 || [regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP)} $type]} {
+    if {$signals == 0 || [regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|WELLTAP)|ENDCAP)} $type]} {
       lappend physical_only [$master getName]
     }
   }
