@@ -244,12 +244,14 @@ HANDOFF_CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maizuru_dsp_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_DIR)/maizuru_dsp.pg.v $(HANDOFF_DIR)/maizuru_dsp.lef \
   $(HANDOFF_DIR)/maizuru_dsp_pins.txt
+HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),maizuru_dsp_$(mode)_$(corner)))
 HANDOFF_FILES := $(HANDOFF_DIR)/maizuru_dsp.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.spef) \
-  $(HANDOFF_DIR)/maizuru_dsp_func.sdc $(HANDOFF_DIR)/maizuru_dsp_shift.sdc
+  $(HANDOFF_SDC_NAMES:%=$(HANDOFF_DIR)/%.sdc)
 HANDOFF_CHECK_ENV = HANDOFF_CELL_LEFS="$(LAYOUT_LEFS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v \
   HANDOFF_PINS=$(HANDOFF_DIR)/maizuru_dsp_pins.txt HANDOFF_DEF=$(HANDOFF_DEF_SOURCE)
 
-.PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases
+.PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases \
+  handoff-model-check handoff-model-check-cases
 
 # both revisions, A1 from its change on A0's routed database
 handoff: pnr-gds a1-gds
@@ -261,18 +263,20 @@ handoff: pnr-gds a1-gds
 handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-sdc-check
+	$(MAKE) --no-print-directory handoff-model-check
 	$(MAKE) --no-print-directory handoff-check-cases
 	$(MAKE) --no-print-directory handoff-sdc-check-cases
+	$(MAKE) --no-print-directory handoff-model-check-cases
 
-# the hand-off constraints must read cleanly without the sign-off command's sdc.tcl, each mode in a session of
+# the hand-off constraints must read cleanly without the sign-off command's sdc.tcl, each file in a session of
 # its own, hold no Tcl beyond object queries, and give every endpoint the slack that the numeric constraints
 # they were written from give
 HANDOFF_SDC_TCL := /opt/signoff|at_mean_arrival|reference_pin|\$$[a-z]|\[expr|\bdict\b|\{\*\}|^ *(set|foreach|if|source|proc)[[:space:]]
 HANDOFF_SDC_LOGS = $(HANDOFF_WORK)
 handoff-sdc-check:
-	@for mode in func shift; do \
-	  sdc=$(HANDOFF_DIR)/maizuru_dsp_$$mode.sdc; log=$(HANDOFF_SDC_LOGS)/sdc_check_$$mode.log; \
-	  numeric=$(HANDOFF_WORK)/maizuru_dsp_$$mode.numeric.sdc; numeric_log=$(HANDOFF_SDC_LOGS)/sdc_check_$$mode.numeric.log; \
+	@for name in $(HANDOFF_SDC_NAMES); do \
+	  sdc=$(HANDOFF_DIR)/$$name.sdc; log=$(HANDOFF_SDC_LOGS)/sdc_check_$$name.log; \
+	  numeric=$(HANDOFF_WORK)/$$name.numeric.sdc; numeric_log=$(HANDOFF_SDC_LOGS)/sdc_check_$$name.numeric.log; \
 	  HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$sdc \
 	    sta -no_init -exit flow/handoff_sdc_check.tcl > $$log 2>&1; status=$$?; \
 	  HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v HANDOFF_SDC=$$numeric \
@@ -291,17 +295,49 @@ handoff-sdc-check:
 	    "$$(grep -c '(MET)\|(VIOLATED)' $$log) endpoint slacks as in the numeric constraints"; \
 	done
 
+# the timing model of each corner against the flat block with that corner's parasitics: the worst slack at
+# every port under the func constraints of the corner, the model allowed 10 ps of optimism and 100 ps of
+# pessimism
+HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model
+HANDOFF_MODEL_DIR = $(HANDOFF_DIR)
+handoff-model-check:
+	@mkdir -p $(HANDOFF_MODEL_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 checks/model_context.py $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_DIR)/maizuru_dsp_func_$$corner.sdc \
+	    $(HANDOFF_MODEL_WORK)/top.v $(HANDOFF_MODEL_WORK)/top_$$corner.sdc || exit 1; \
+	  MODEL_CHECK_LIBS="$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(filter %.lib,$(LAYOUT_VIEWS))" \
+	    MODEL_CHECK_NETLIST=$(HANDOFF_DIR)/maizuru_dsp.v MODEL_CHECK_TOP=maizuru_dsp \
+	    MODEL_CHECK_SPEF=$(HANDOFF_DIR)/maizuru_dsp_$$corner.spef MODEL_CHECK_SDC=$(HANDOFF_DIR)/maizuru_dsp_func_$$corner.sdc \
+	    MODEL_CHECK_OUT=$(HANDOFF_MODEL_WORK)/flat_$$corner.txt \
+	    sta -no_init -exit checks/model_check.tcl > $(HANDOFF_MODEL_WORK)/flat_$$corner.log 2>&1 & \
+	  MODEL_CHECK_LIBS="$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(HANDOFF_MODEL_DIR)/maizuru_dsp_$$corner.lib" \
+	    MODEL_CHECK_NETLIST=$(HANDOFF_MODEL_WORK)/top.v MODEL_CHECK_TOP=maizuru_model_top MODEL_CHECK_SPEF= \
+	    MODEL_CHECK_SDC=$(HANDOFF_MODEL_WORK)/top_$$corner.sdc MODEL_CHECK_OUT=$(HANDOFF_MODEL_WORK)/model_$$corner.txt \
+	    sta -no_init -exit checks/model_check.tcl > $(HANDOFF_MODEL_WORK)/model_$$corner.log 2>&1; status=$$?; \
+	  wait $$! || status=1; \
+	  if [ $$status -ne 0 ] || grep -q -i 'warning\|error' $(HANDOFF_MODEL_WORK)/flat_$$corner.log \
+	    $(HANDOFF_MODEL_WORK)/model_$$corner.log; then \
+	    echo "FAIL $$corner: a session failed or warned, see $(HANDOFF_MODEL_WORK)/*_$$corner.log"; exit 1; \
+	  fi; \
+	  printf '%s: ' $$corner; \
+	  python3 checks/model_compare.py $(HANDOFF_MODEL_WORK)/flat_$$corner.txt $(HANDOFF_MODEL_WORK)/model_$$corner.txt \
+	    0.010 0.100 250 || exit 1; \
+	done
+
 $(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
-# the reference registers of the sign-off command's sdc.tcl become the arrivals measured on this layout
+# the reference registers of the sign-off command's sdc.tcl become the arrivals measured on this layout, one
+# file for each mode and corner
+define handoff_numeric_sdc
+$(HANDOFF_WORK)/maizuru_dsp_$(1)_$(2).numeric.sdc: constraints/maizuru_dsp_$(1).sdc flow/handoff_sdc.py \
+  $(HANDOFF_WORK)/arrivals_$(2).txt
+	mkdir -p $$(@D)
+	python3 flow/handoff_sdc.py $$< $(HANDOFF_WORK)/arrivals_$(2).txt $$@
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_numeric_sdc,$(mode),$(corner)))))
 .PRECIOUS: $(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc
-$(HANDOFF_WORK)/maizuru_dsp_%.numeric.sdc: constraints/maizuru_dsp_%.sdc flow/handoff_sdc.py \
-  $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt
-	mkdir -p $(@D)
-	python3 flow/handoff_sdc.py $< $(HANDOFF_WORK)/arrivals_ss_100C_1v60.txt \
-	  $(HANDOFF_WORK)/arrivals_ff_n40C_1v95.txt $@
 
 # then sta writes them back as plain SDC, with every variable, loop and expression resolved; the driving
 # cell and the SRAM derates name no library, as in the project's constraints, so that the file reads at
@@ -352,20 +388,38 @@ handoff-check: $(HANDOFF_FILES)
 # the constraints check must fail on the project's own constraints, which source sdc.tcl
 handoff-sdc-check-cases: $(HANDOFF_FILES)
 	mkdir -p $(HANDOFF_WORK)/bad_sdc
-	cp constraints/maizuru_dsp_func.sdc constraints/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_sdc/
+	cp $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_sdc/
+	for name in $(HANDOFF_SDC_NAMES); do \
+	  mode=$$(echo $$name | cut -d_ -f3); cp constraints/maizuru_dsp_$$mode.sdc $(HANDOFF_WORK)/bad_sdc/$$name.sdc; \
+	done
 	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_sdc HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/bad_sdc.log 2>&1; then \
 	  echo "the constraints check passed constraints that source sdc.tcl"; exit 1; \
 	else \
 	  grep '^FAIL' $(HANDOFF_WORK)/bad_sdc.log; echo "the constraints check failed them, as it must"; \
 	fi
 	mkdir -p $(HANDOFF_WORK)/bad_delay
-	cp $(HANDOFF_DIR)/maizuru_dsp_shift.sdc $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_delay/
-	python3 tests/cases/raise_output_delay.py $(HANDOFF_DIR)/maizuru_dsp_func.sdc $(HANDOFF_WORK)/bad_delay/maizuru_dsp_func.sdc
+	cp $(HANDOFF_SDC_NAMES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_DIR)/maizuru_dsp.v $(HANDOFF_WORK)/bad_delay/
+	python3 tests/cases/raise_output_delay.py $(HANDOFF_DIR)/maizuru_dsp_func_ss_100C_1v60.sdc \
+	  $(HANDOFF_WORK)/bad_delay/maizuru_dsp_func_ss_100C_1v60.sdc
 	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(HANDOFF_WORK)/bad_delay HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/bad_delay > $(HANDOFF_WORK)/bad_delay.log 2>&1; then \
 	  echo "the constraints check passed a stream output delay 1 ns above its budget"; exit 1; \
 	else \
 	  grep '^FAIL' $(HANDOFF_WORK)/bad_delay.log; grep -q 'slacks differ' $(HANDOFF_WORK)/bad_delay.log && \
 	  echo "the constraints check failed an output delay 1 ns off, as it must"; \
+	fi
+
+# the model check must fail when the slow corner's model is the typical one
+handoff-model-check-cases: $(HANDOFF_FILES)
+	mkdir -p $(HANDOFF_WORK)/bad_model
+	cp $(HANDOFF_LIBS) $(HANDOFF_WORK)/bad_model/
+	cp $(HANDOFF_DIR)/maizuru_dsp_tt_025C_1v80.lib $(HANDOFF_WORK)/bad_model/maizuru_dsp_ss_100C_1v60.lib
+	if $(MAKE) --no-print-directory handoff-model-check HANDOFF_MODEL_DIR=$(HANDOFF_WORK)/bad_model \
+	  HANDOFF_MODEL_WORK=$(HANDOFF_WORK)/bad_model/work > $(HANDOFF_WORK)/bad_model.log 2>&1; then \
+	  echo "the model check passed the typical model at the slow corner"; exit 1; \
+	else \
+	  grep '^FAIL\|largest' $(HANDOFF_WORK)/bad_model.log | head -4; \
+	  grep -q '^ss_100C_1v60: .*FAIL\|^FAIL' $(HANDOFF_WORK)/bad_model.log && \
+	  echo "the model check failed the typical model at the slow corner, as it must"; \
 	fi
 
 # the check must fail on a model that lacks a port and on an abstract of the wrong size with met4 open
