@@ -40,25 +40,10 @@ to the last digit, so the record check passed at both levels without a new recor
      - 0
      - 0
 
-Hand-off constraints
---------------------
+Hand-off views
+--------------
 
-The hand-off constraints of release 1.0 gave each port delay as a Tcl expression over a table of clock
-arrivals, so a flow that reads SDC without Tcl could not take them. From commit ec42734 sta reads those
-numeric constraints against the routed netlist and writes them back with ``write_sdc``, so every port
-delay is one number with its clock, and every exception names its cells. The constraints check now also
-refuses any Tcl variable, expression or control command, and compares every endpoint slack of the plain
-file with the numeric one. ``make handoff`` on this build gave for both revisions::
-
-   build/handoff/a0/maizuru_dsp_func.sdc: plain SDC, read without sdc.tcl and without warning, 2 clocks, 3706 endpoint slacks as in the numeric constraints
-   build/handoff/a0/maizuru_dsp_shift.sdc: plain SDC, read without sdc.tcl and without warning, 2 clocks, 8682 endpoint slacks as in the numeric constraints
-   build/handoff/a1/maizuru_dsp_func.sdc: plain SDC, read without sdc.tcl and without warning, 2 clocks, 3706 endpoint slacks as in the numeric constraints
-   build/handoff/a1/maizuru_dsp_shift.sdc: plain SDC, read without sdc.tcl and without warning, 2 clocks, 8682 endpoint slacks as in the numeric constraints
-
-The check failed, as it must, on the project's own constraints (they source sdc.tcl) and on a copy of
-the plain func file with the first maximum output delay raised by 1 ns, whose slack at
-``m_axis_tdata[0]`` moved from 12.8174 to 13.8174 ns in the comparison. The A0 and A1 files differ only
-in the measured arrivals, by up to 0.5 ps on ``core_clk``. The clock trees are frozen in A1, so the
-difference comes from the extraction of the rerouted A1 nets beside the clock wiring. Each file now opens
-with the arrivals that its port delays count. The sign-off runs above did not read the hand-off views, which change nothing that
-they judge.
+``make handoff`` on this build, with checks added to it, found three faults in the hand-off views: Tcl
+expressions in the constraints, antenna diodes missing from the netlist that the SPEF names, and one
+constraints file a mode where the port references differ by corner. They are fixed, and the record is
+runs/handoff_views.rst. The sign-off runs above did not read the hand-off views.

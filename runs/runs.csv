@@ -22,3 +22,4 @@ signoff-6,94d5322,6,make release on a clean checkout (A0),2.131,0,0.073,,0,34182
 signoff-a1-2,94d5322,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_0.rst
 signoff-7,a2086f6,6,make signoff with an empty build folder on a replaced machine (A0),2.131,0,0.073,,0,341827,runs/rebuild_1_0.rst
 signoff-a1-3,a2086f6,6,make signoff with an empty build folder on a replaced machine (A1),0.547,0,0.073,,0,341827,runs/rebuild_1_0.rst
+handoff-1,1fd8fbb,6,hand-off views of A0 and A1 with the constraints and model checks,,,,,,,runs/handoff_views.rst

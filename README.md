@@ -22,8 +22,8 @@ record check passing at both levels, and every one of the project's own checks p
 (runs/release_1_0.rst). `make handoff` then built the views of both revisions. Both designs are signed
 off. On a replaced build machine with an empty build folder, `make signoff` at commit a2086f6 gave the
 same figures to the last digit (runs signoff-7 and signoff-a1-3, runs/rebuild_1_0.rst). Later commits
-change the hand-off constraints, which are now plain SDC, documents and the wording of comments and
-messages. None of them changes the design, the constraints or the layout scripts.
+change the hand-off views and their checks, documents and the wording of comments and messages. None of
+them changes the design, the constraints or the layout scripts.
 
 ## Targets and results
 
@@ -76,9 +76,11 @@ Closed:
 - Revision A1 as a metal-only change from A0's spares: proved equal to the patched RTL, XOR through li1
   empty, frozen placement, base layers, clock trees, pins and outline, and SIGNOFF PASS with the A1 limits
   (runs/eco_a1.rst).
-- Hand-off views of both revisions (`make handoff`). The constraints are plain SDC that needs none of the
-  sign-off command's procedures, and every endpoint slack is checked against the project's constraints
-  with the measured arrivals (runs/rebuild_1_0.rst).
+- Hand-off views of both revisions (`make handoff`). The constraints are plain SDC, one file for each
+  mode and corner, that needs none of the sign-off command's procedures, and every endpoint slack is
+  checked against the project's constraints with the measured arrivals. Each corner's timing model is
+  checked against the flat block with its parasitics: at most 3.2 ps optimistic and 45 ps pessimistic
+  at any port (run handoff-1, runs/handoff_views.rst).
 - The testbench at four and five threads (`make bench-threads`, in CI).
 - Release 1.0: `make release` on a clean checkout of 94d5322, both levels SIGNOFF PASS under the release
   bars, every own check passing.
