@@ -1,11 +1,11 @@
 Hand-off views checked against the block
 ========================================
 
-Run handoff-1 is ``make handoff`` on the layouts of signoff-7 and signoff-a1-3 at commit 1fd8fbb, from an empty build/handoff, in 5.5 minutes. Two
-checks were added to the hand-off of release 1.0 first: a constraints check that compares every endpoint
-slack, and a check of each timing model against the flat block. Building them found three faults in the
-views, all outside the sign-off command's scope, since the command judges the block and not the files
-that the chip reads.
+Run handoff-1 is ``make handoff`` on the layouts of signoff-7 and signoff-a1-3 at commit 1fd8fbb, from an
+empty build/handoff, in 5.5 minutes. Two checks were added to the hand-off of release 1.0 first: a
+constraints check that compares every endpoint slack, and a check of each timing model against the flat
+block. Building them found three faults in the views, all outside the sign-off command's scope, since the
+command judges the block and not the files that the chip reads.
 
 Faults
 ------
