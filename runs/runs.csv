@@ -23,3 +23,6 @@ signoff-a1-2,94d5322,6,make release on a clean checkout (A1),0.547,0,0.073,,0,34
 signoff-7,a2086f6,6,make signoff with an empty build folder on a replaced machine (A0),2.131,0,0.073,,0,341827,runs/rebuild_1_0.rst
 signoff-a1-3,a2086f6,6,make signoff with an empty build folder on a replaced machine (A1),0.547,0,0.073,,0,341827,runs/rebuild_1_0.rst
 handoff-1,1fd8fbb,6,hand-off views of A0 and A1 with the constraints and model checks,,,,,,,runs/handoff_views.rst
+signoff-8,ca394d8,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_1.rst
+signoff-a1-4,ca394d8,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_1.rst
+handoff-2,ca394d8,6,make handoff on the release clone (A0 and A1),,,,,,,runs/release_1_1.rst

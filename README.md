@@ -13,24 +13,28 @@ cells (runs/maizuru_dsp_a1_routed.png).
 
 ![Routed layout](runs/maizuru_dsp_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 94d5322. `make release` on a clean checkout of that commit rebuilt both revisions
-from the committed files and gave `SIGNOFF PASS maizuru_dsp: 30 passed` (run signoff-6) and
-`SIGNOFF PASS maizuru_dsp_a1: 31 passed` (run signoff-a1-2) with the sign-off command's release bars, the
-record check passing at both levels, and every one of the project's own checks passing: 12 of 12 steps
-(runs/release_1_0.rst). `make handoff` then built the views of both revisions. Both designs are signed
-off. On a replaced build machine with an empty build folder, `make signoff` at commit a2086f6 gave the
-same figures to the last digit (runs signoff-7 and signoff-a1-3, runs/rebuild_1_0.rst). Later commits
-change the hand-off views and their checks, documents and the wording of comments and messages. None of
-them changes the design, the constraints or the layout scripts.
+Release 1.1 is commit ca394d8. `make release` on a clean checkout of that commit rebuilt both revisions
+from the committed files and gave `SIGNOFF PASS maizuru_dsp: 30 passed` (run signoff-8) and
+`SIGNOFF PASS maizuru_dsp_a1: 31 passed` (run signoff-a1-4) with the sign-off command's release bars, the
+record check passing at both levels, and every one of the project's own checks passing: 12 of 12 steps.
+`make handoff` in the same clone then built and checked the views of both revisions (run handoff-2,
+runs/release_1_1.rst). Both designs are signed off.
+
+Release 1.1 keeps the design, constraints and layout scripts of release 1.0 (commit 94d5322, runs
+signoff-6 and signoff-a1-2, runs/release_1_0.rst), and both releases gave the same figures to the last
+digit. It corrects the hand-off views. The constraints are now plain SDC with one file for each mode and
+corner, the netlist keeps the antenna diodes that the SPEF names, and each timing model is checked
+against the flat block (runs/handoff_views.rst). Later commits change documents only.
 
 ## Targets and results
 
 Figures come from run signoff-5 for A0 (the sign-off command on the layout of route-t6-5, scripts of
 commit c0521bd) and signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layout, scripts of commit
-9e979e1), unless another run is named. The release runs signoff-6 and signoff-a1-2 on commit 94d5322
-gave the same figures to the last digit. The run table is runs/runs.csv. Figures that rest on the
+9e979e1), unless another run is named. The release runs signoff-6 and signoff-a1-2 on commit 94d5322,
+the rebuild on a replaced machine (signoff-7 and signoff-a1-3, runs/rebuild_1_0.rst) and the release runs
+signoff-8 and signoff-a1-4 on commit ca394d8 gave the same figures to the last digit. The run table is runs/runs.csv. Figures that rest on the
 SRAMs' typical-only Liberty (macro timing, power, IR drop) are estimates.
 
 | Target | Specification | A0 | A1 | Run |
@@ -80,10 +84,11 @@ Closed:
   mode and corner, that needs none of the sign-off command's procedures, and every endpoint slack is
   checked against the project's constraints with the measured arrivals. Each corner's timing model is
   checked against the flat block with its parasitics: at most 3.2 ps optimistic and 45 ps pessimistic
-  at any port (run handoff-1, runs/handoff_views.rst).
+  at any port (runs handoff-1 and handoff-2, runs/handoff_views.rst).
 - The testbench at four and five threads (`make bench-threads`, in CI).
 - Release 1.0: `make release` on a clean checkout of 94d5322, both levels SIGNOFF PASS under the release
   bars, every own check passing.
+- Release 1.1: the same on ca394d8, with the corrected hand-off views built and checked.
 
 Open: nothing stands in signoff/pending. The SRAM timing, power and IR figures stay estimates, because the
 macros have typical views only. THREADS = 4 runs skip three set-ups that need a fifth thread or an idle
