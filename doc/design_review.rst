@@ -261,6 +261,36 @@ two documents.
      - Taken as they are, with addresses wrapping.
      - ``test=control`` (wrapping reads)
 
+Speed grade review
+==================
+
+The 100 MHz grade runs revision A1's function with core_clk at 10.0 ns. Two cases are new with it, and
+both are judged at the grade's sign-off level (``maizuru_dsp_100mhz``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SG-01
+     - The SRAM read data arrives after the falling edge, so a read has 5.0 - 0.58 - 0.36 = 4.06 ns to
+       its capturing register at 10.0 ns, against 5.06 ns at 12.0 ns.
+     - serious
+     - None needed in the RTL. The read paths are timed at every corner with the SRAMs' typical view
+       derated by 10%, so their slack is an estimate.
+     - sign-off slack check of the grade (``make signoff``, runs/speed_grade.rst)
+   * - SG-02
+     - At 10.0 ns the inbound port supplies exactly one word per core cycle, so the ingest goal of one
+       word a cycle holds only if the port takes a beat in every fabric cycle, with no stall in the FIFO
+       crossing or the parser.
+     - serious
+     - None needed. The crossing and the parser sustain one word a cycle at the port's own rate.
+     - ``test=ingest`` at 10.0 ns (``make g100-bench``, sign-off bench of the grade)
+
 Model findings
 ==============
 

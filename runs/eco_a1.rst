@@ -107,13 +107,12 @@ Proofs
 
 ::
 
-   eqcheck: Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one),
-            assuming inputs held at constants: scan_en=0
+   equivalence: routed A1 netlist equal to the patched RTL, scan_en held low
    xor: 33 layers through li1 compared, 0 differ
    xor (one NAND2 moved by 0.46 um): 33 layers through li1 compared, 14 differ
    scan shift: PASS: 5811 flops in build/pnr/results/sky130hd/maizuru_dsp/a1/6_final.v
    xcheck: PASS: no control output unknown after reset
 
 The equivalence covers functional mode only (scan_en held low), and the scan chains are covered by the
-shift simulation. The XOR compares every layer of the two GDS files below mcon, fill and cell layouts
-included.
+shift simulation. The checker's own verdict lines are kept with the tool notes (tools/logs). The XOR
+compares every layer of the two GDS files below mcon, fill and cell layouts included.

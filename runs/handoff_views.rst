@@ -65,9 +65,28 @@ model in place of the slow one it failed, as it must::
 
    FAIL m_axis_tdata[0] max: flat 7.9534 ns, model 10.9862 ns
 
-The 45 ps at ``m_axis_tready`` was not traced further. It is on the safe side. That input's worst path
-runs through eleven gates, most of them added by repair as buffers and inverters, to the D input of an
-``m_axis_tkeep`` register.
+The 45 ps at ``m_axis_tready`` was traced afterwards on the views of run handoff-2 (release 1.1). It
+comes from one cell on that input's worst path, as the model writer times it. The path runs through eleven gates, most of them buffers and inverters added by repair, to the D input
+of ``m_axis_tkeep[2]``. Flat, it needs 0.8914 ns before the clock (3.6024 ns of late data, 2.9639 ns of
+early clock latency, 0.2529 ns of setup), and the model's setup table holds 0.9361 ns at the same slews.
+The excess is the same within 0.3 ps over the whole table, stays with an ideal clock and without the
+derate, so it is neither interpolation, port slew, clock latency nor derate.
+
+A model written again from the same netlist, SPEF and constraints matched the table, while the same
+session timed the path 44.7 ps faster. Holding the path's stages one at a time at their timed delays put
+36 ps of it in the nand3 ``_23063_`` (B rising, Y falling) and 7.6 ps in the stages after it, through
+that arc's slower output edge. The excess grows with the slew at B, as if the writer saw about 0.37 ns
+there where the flat block has 0.22 ns, and its cause inside the writer was not found. sta reports the
+flat setup and then the model's::
+
+   0.0134    0.3525    0.4138   13.7692 v _23063_/Y (sky130_fd_sc_hd__nand3_1)
+                      -0.2529   22.1375   library setup time
+                      -0.9366   18.4897   library setup time
+                                 7.3271   slack (MET)
+
+The model stands, because the excess is on the safe side and does not depend on the slews that a chip
+gives the port. At the typical corner the same arc puts 24 ps into the table, of which the check saw
+13 ps at the port. The hold differences at ``s_axis_tvalid`` (11 to 18 ps) were not traced.
 
 Other checks
 ------------
