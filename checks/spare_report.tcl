@@ -181,9 +181,16 @@ puts "spare report: cells by type: [join [lmap {type count} [lsort -stride 2 $ty
 
 # A1 mapping: each cell of a part on the nearest free spare of its type, its own group first
 # A part's place is the mean of the cells on its hook nets. Flops must be on an ungated core_clk leaf.
-set parts_file [expr {[info exists ::env(SPARE_A1_PARTS)] ? $::env(SPARE_A1_PARTS) :
-  [file join [file dirname [info script]] .. eco a1 parts.tcl]}]
-source $parts_file
+# A design that synthesizes A1's logic, as the 100 MHz grade does, sets SPARE_A1_MAP to 0 and gets no mapping.
+set a1_map [expr {![info exists ::env(SPARE_A1_MAP)] || $::env(SPARE_A1_MAP)}]
+set a1_parts {}
+if {$a1_map} {
+  set parts_file [expr {[info exists ::env(SPARE_A1_PARTS)] ? $::env(SPARE_A1_PARTS) :
+    [file join [file dirname [info script]] .. eco a1 parts.tcl]}]
+  source $parts_file
+} else {
+  puts "spare report: no A1 mapping, since the design holds A1's logic"
+}
 set map_limit 300.0
 set taken {}
 set map_lines {}
@@ -273,9 +280,11 @@ dict for {part entry} $a1_parts {
     lappend map_lines [format "%-7s %-10s %-9s %-26s %6.1f" $part tie_high conb_1/HI [$inst getName] $distance]
   }
 }
-puts "spare report: A1 mapping (part, cell, type, spare, Manhattan distance in um from the part's hooks)"
-foreach line $map_lines {
-  puts "spare report:   $line"
+if {$a1_map} {
+  puts "spare report: A1 mapping (part, cell, type, spare, Manhattan distance in um from the part's hooks)"
+  foreach line $map_lines {
+    puts "spare report:   $line"
+  }
 }
 if {[info exists ::env(SPARE_MAP)]} {
   set out [open $::env(SPARE_MAP) w]

@@ -219,9 +219,13 @@ foreach centre $centres {
 }
 
 # groups of the A1 parts that need flops, beside the cells of their hooks
-# Each holds the part's cells and an inverter, a NAND2 and a NOR2 in reserve.
-source [file join [file dirname [info script]] .. eco a1 parts.tcl]
+# Each holds the part's cells and an inverter, a NAND2 and a NOR2 in reserve. A design that synthesizes
+# A1's logic, as the 100 MHz grade does, sets SPARES_A1_GROUPS to 0 and gets the ordinary mix alone.
 set hook_places {}
+set a1_parts {}
+if {![info exists ::env(SPARES_A1_GROUPS)] || $::env(SPARES_A1_GROUPS)} {
+  source [file join [file dirname [info script]] .. eco a1 parts.tcl]
+}
 dict for {part entry} $a1_parts {
   set xs {}
   set ys {}
