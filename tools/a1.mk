@@ -35,7 +35,7 @@ A1_MODELS := $(sort $(wildcard model/sram/*.v)) \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
-# $(1) folder, $(2) RTL files
+# $(1) folder, $(2) RTL files, $(3) core_clk period in ns if not design.json's
 define a1_bench
 	rm -rf $(1) && mkdir -p $(1)
 	printf '%s\n' $(2) $(A1_MODELS) $(A1_BENCH_FILES) > $(1)/files.f
@@ -49,7 +49,7 @@ define a1_bench
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
 	  log=$(1)/$$(echo $$plusargs | tr -d '+' | tr ' ' ',').log; \
-	  $(1)/obj/bench $$plusargs +period_ns=$(A1_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  $(1)/obj/bench $$plusargs +period_ns=$(or $(3),$(A1_PERIOD_NS)) < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] \
 	     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \

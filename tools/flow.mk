@@ -9,6 +9,9 @@ LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/maizuru_dsp/base
 LAYOUT_PLACED_DEF := $(LAYOUT_DIR)/maizuru_dsp.placed.def
 LAYOUT_IMAGE := $(LAYOUT_DIR)/maizuru_dsp.placed.png
 LAYPNR := /usr/local/bin/laypnr
+# the flow's configuration, and every file of it that holds settings, for the stage keys
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 LAYOUT_VIEWS := $(foreach master,$(SRAM_MASTERS),$(LAYOUT_DIR)/views/$(master).lef $(LAYOUT_DIR)/views/$(master)_TT_1p8V_25C.lib)
@@ -16,8 +19,8 @@ LAYOUT_VIEWS := $(foreach master,$(SRAM_MASTERS),$(LAYOUT_DIR)/views/$(master).l
 # The flow's own synthesis targets are marked old (-o), so that make starts from the copied netlist
 # instead of running synthesis again.
 LAYOUT_FLOW_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(LAYPNR) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYPNR) LAYOUT_BUILD=$(CURDIR)/$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 LAYOUT_FLOW = $(LAYOUT_FLOW_COMMAND) NUM_CORES=$(LAYOUT_THREADS)
@@ -62,7 +65,7 @@ space := $(empty) $(empty)
 # $(6) files of the stage outside the results folder (logs, copies)
 define layout_key
 	@mkdir -p $(LAYOUT_KEYS)
-	@{ cat $(3) && grep -E '^export ($(subst $(space),|,$(strip $(4)))) ' flow/config.mk && \
+	@{ cat $(3) && cat $(FLOW_CONFIG_FILES) | grep -E '^export ($(subst $(space),|,$(strip $(4)))) ' && \
 	  $(if $(5),cat $(5) | sha256sum,true); } | sha256sum > $(LAYOUT_KEYS)/$(1).new
 	@if cmp -s $(LAYOUT_KEYS)/$(1).new $(LAYOUT_KEYS)/$(1); then \
 	  touch -c $(addprefix $(LAYOUT_RESULTS)/,$(2)) $(6); echo "layout stage $(1): inputs unchanged"; \
@@ -91,7 +94,9 @@ PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/paddin
 PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL \
   PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN
 CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
-CTS_FILES := flow/cts.tcl flow/cts_repair.tcl tools/estimates.tcl
+# a flow configuration with a clock tree plan of its own names its script in CTS_PLAN_FILES
+CTS_PLAN_FILES ?=
+CTS_FILES := flow/cts.tcl flow/cts_repair.tcl tools/estimates.tcl $(CTS_PLAN_FILES)
 CTS_SETTINGS := SLOW_RCX_RULES FAST_RCX_RULES PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
   HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 GRT_RESULTS := 5_1_grt.odb 5_1_grt.sdc
@@ -236,6 +241,8 @@ HANDOFF_ODB := $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_DEF_SOURCE := $(LAYOUT_FINAL_DEF)
 HANDOFF_GDS_SOURCE := $(LAYOUT_FINAL_GDS)
 HANDOFF_SPARE_FUNCTIONS :=
+HANDOFF_SDC_func := constraints/maizuru_dsp_func.sdc
+HANDOFF_SDC_shift := constraints/maizuru_dsp_shift.sdc
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RULES_ss_100C_1v60 := max
 HANDOFF_RULES_tt_025C_1v80 := nom
@@ -253,12 +260,15 @@ HANDOFF_CHECK_ENV = HANDOFF_CELL_LEFS="$(LAYOUT_LEFS)" HANDOFF_NETLIST=$(HANDOFF
 .PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases \
   handoff-model-check handoff-model-check-cases
 
-# both revisions, A1 from its change on A0's routed database
-handoff: pnr-gds a1-gds
+# both revisions, A1 from its change on A0's routed database, and the 100 MHz grade
+handoff: pnr-gds a1-gds g100-gds
 	$(MAKE) --no-print-directory handoff-revision
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/a1 HANDOFF_WORK=build/handoff_work/a1 \
 	  HANDOFF_ODB=$(A1_LAYOUT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(A1_FINAL_DEF) \
 	  HANDOFF_GDS_SOURCE=$(A1_FINAL_GDS) HANDOFF_SPARE_FUNCTIONS=$(A1_LAYOUT_RESULTS)/spares_used.txt
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/100mhz HANDOFF_WORK=build/handoff_work/100mhz \
+	  HANDOFF_ODB=$(G100_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(G100_FINAL_DEF) \
+	  HANDOFF_GDS_SOURCE=$(G100_LAYOUT_DIR)/maizuru_dsp.final.gds HANDOFF_SDC_func=$(G100_FUNC_SDC)
 
 handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
@@ -331,7 +341,7 @@ $(HANDOFF_DIR)/maizuru_dsp.gds: $(HANDOFF_GDS_SOURCE)
 # the reference registers of the sign-off command's sdc.tcl become the arrivals measured on this layout, one
 # file for each mode and corner
 define handoff_numeric_sdc
-$(HANDOFF_WORK)/maizuru_dsp_$(1)_$(2).numeric.sdc: constraints/maizuru_dsp_$(1).sdc flow/handoff_sdc.py \
+$(HANDOFF_WORK)/maizuru_dsp_$(1)_$(2).numeric.sdc: $(HANDOFF_SDC_$(1)) flow/handoff_sdc.py \
   $(HANDOFF_WORK)/arrivals_$(2).txt
 	mkdir -p $$(@D)
 	python3 flow/handoff_sdc.py $$< $(HANDOFF_WORK)/arrivals_$(2).txt $$@
@@ -362,7 +372,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl
 	  { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 
 # write_timing_model counts a port's driving cell into every arc, so the models are made without one
-$(HANDOFF_WORK)/maizuru_dsp_func.views.sdc: constraints/maizuru_dsp_func.sdc
+$(HANDOFF_WORK)/maizuru_dsp_func.views.sdc: $(HANDOFF_SDC_func)
 	mkdir -p $(@D)
 	grep -v -E '^[[:space:]]*set_driving_cell.*-lib' $< > $@
 

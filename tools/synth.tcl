@@ -37,11 +37,13 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # nets that revision A1 cuts at their driver or reads, kept whole with a driver of their own
-# (eco/a1/parts.tcl)
-set_dont_touch [get_nets {ls_request dmem_in_valid u_seq.squash u_stream.u_packer.first_push
-  u_stream.u_packer.data_push u_stream.u_packer.null_push u_stream.out_entry[16] u_stream.out_entry[17]
-  u_stream.out_entry[18] u_stream.out_entry[19] u_stream.out_entry[20] u_stream.out_entry[21]
-  u_stream.out_entry[56]}]
+# (eco/a1/parts.tcl); the 100 MHz grade synthesizes A1's logic and sets SYNTH_A1_HOOKS to 0
+if {![info exists ::env(SYNTH_A1_HOOKS)] || $::env(SYNTH_A1_HOOKS)} {
+  set_dont_touch [get_nets {ls_request dmem_in_valid u_seq.squash u_stream.u_packer.first_push
+    u_stream.u_packer.data_push u_stream.u_packer.null_push u_stream.out_entry[16] u_stream.out_entry[17]
+    u_stream.out_entry[18] u_stream.out_entry[19] u_stream.out_entry[20] u_stream.out_entry[21]
+    u_stream.out_entry[56]}]
+}
 
 # Synthesis aims at 85% of each period and leaves the rest to wires and repair. Without the aim it
 # spends all spare time on area, and the 32-bit ALU add took full adders (1.2 ns each at ss) into its carry chain.
