@@ -5,11 +5,12 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/a1.mk
+include tools/g100.mk
 include tools/unit_counts.mk
 include tools/bench_threads.mk
 include model/murphi/model.mk
 
-.PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-layout ci-equiv ci-early \
+.PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-layout ci-equiv ci-early \
   ci-placed-check ci-own-cases
 
 all: pnr
@@ -29,7 +30,7 @@ equiv-placed-ci: placed-netlist
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(abspath $(SCAN_DIR)/maizuru_dsp.placed.v)
 
 # CI: every step runs, and the count closes the log
-CI_STEPS := ci-function ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
+CI_STEPS := ci-function ci-g100-function ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -42,6 +43,10 @@ ci:
 	test $$failed -eq 0
 
 ci-function: function
+
+# the 100 MHz grade's testbench on the patched RTL at 10.0 ns, whose one locked miss leaves it open
+ci-g100-function: g100-design
+	signoff run $(G100_CONFIG) --only lock,design,bench --out build/signoff/g100-function
 
 # the testbench at four and five threads, and its check on a wrong count
 ci-threads: bench-threads bench-threads-cases
@@ -61,7 +66,9 @@ ci-own-cases: scan-cases xcheck-rtl xcheck-cases
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
 SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks \
-  signoff-a1-layout signoff-a1-run signoff-a1-equiv signoff-a1-xor signoff-a1-scan-shift signoff-a1-xcheck
+  signoff-a1-layout signoff-a1-run signoff-a1-equiv signoff-a1-xor signoff-a1-scan-shift signoff-a1-xcheck \
+  signoff-g100-layout signoff-g100-run signoff-g100-equiv signoff-g100-scan-shift signoff-g100-xcheck \
+  signoff-g100-spares signoff-g100-clocks
 ROUTED_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_A1_CONFIG := signoff/maizuru_dsp_a1.toml
 
@@ -110,7 +117,23 @@ signoff-a1-scan-shift: a1-scan-shift
 
 signoff-a1-xcheck: a1-xcheck
 
-# release 1.0: the whole sign-off of both levels with the release bars
+# the 100 MHz grade: its own synthesis and layout, its sign-off, and the project's own checks
+signoff-g100-layout: g100-layout
+
+signoff-g100-run:
+	$(MAKE) --no-print-directory g100-run
+
+signoff-g100-equiv: g100-equiv
+
+signoff-g100-scan-shift: g100-scan-shift
+
+signoff-g100-xcheck: g100-xcheck
+
+signoff-g100-spares: g100-spares
+
+signoff-g100-clocks: g100-clock-report
+
+# a release: the whole sign-off of every level with the release bars
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
