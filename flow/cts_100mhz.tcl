@@ -118,6 +118,7 @@ $gates_buffer setPlacementStatus PLACED
 detailed_placement
 
 # the trunk's wire rule
+$trunk_net setSigType CLOCK
 create_ndr -name clk_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 assign_ndr -ndr clk_trunk -net [$trunk_net getName]
 
