@@ -121,3 +121,16 @@ g100-unit-counts: $(G100_UNITS)
 	@paste $(G100_UNITS) | awk 'BEGIN { printf "%-20s %10s %10s %8s\n", "unit", "12.0 ns", "10.0 ns", "moved" } \
 	  $$1 != $$7 { print "g100-unit-counts: rows differ at " $$1 > "/dev/stderr"; exit 1 } \
 	  NR > 1 { printf "%-20s %10s %10s %8s\n", $$1, $$3, $$9, $$9 - $$3 }' | tee $(G100_DIR)/units.txt
+
+# worst setup path of each class at the slow corner, on the routed grade with the sign-off command's
+# parasitics
+G100_CLASS_SPEF ?= build/signoff/maizuru_dsp_100mhz/parasitics/ss_100C_1v60.spef
+G100_CLASS_NETLIST ?= $(G100_ROUTED_NETLIST)
+
+.PHONY: g100-path-classes
+g100-path-classes:
+	CLASS_LIBS="$(SYNTH_SLOW_LIB) $(SYNTH_MACRO_LIBS)" CLASS_NETLIST=$(G100_CLASS_NETLIST) \
+	  CLASS_SPEF=$(G100_CLASS_SPEF) CLASS_SDC=$(G100_FUNC_SDC) \
+	  sta -no_init -exit flow/path_classes.tcl > $(G100_DIR)/path_classes.log 2>&1 \
+	  || { tail -20 $(G100_DIR)/path_classes.log; exit 1; }
+	@grep '^class' $(G100_DIR)/path_classes.log
