@@ -14,6 +14,21 @@ maizuru_dsp,setup_slack_ns,2.1312
 maizuru_dsp,synth_cells,25939
 maizuru_dsp,timed_endpoints,29399
 maizuru_dsp,wire_length_um,2.03643e+06
+maizuru_dsp_100mhz,bench_ingest_words_per_cycle,1
+maizuru_dsp_100mhz,bench_macs_per_cycle,2
+maizuru_dsp_100mhz,cell_area_um2,341844
+maizuru_dsp_100mhz,core_area_um2,4.24124e+06
+maizuru_dsp_100mhz,die_area_um2,4.32907e+06
+maizuru_dsp_100mhz,excepted_endpoints,636
+maizuru_dsp_100mhz,exceptions,18
+maizuru_dsp_100mhz,hold_slack_ns,0.101594
+maizuru_dsp_100mhz,max_delays_ns,10
+maizuru_dsp_100mhz,period_ns,10
+maizuru_dsp_100mhz,power_mw,100.7
+maizuru_dsp_100mhz,setup_slack_ns,0.494417
+maizuru_dsp_100mhz,synth_cells,26437
+maizuru_dsp_100mhz,timed_endpoints,29415
+maizuru_dsp_100mhz,wire_length_um,1.96822e+06
 maizuru_dsp_a1,bench_ingest_words_per_cycle,1
 maizuru_dsp_a1,bench_macs_per_cycle,2
 maizuru_dsp_a1,cell_area_um2,341827
