@@ -112,3 +112,39 @@ thread was held.
 The spares that A1 uses and those left for a later change are listed in ``maizuru_dsp_spares.txt`` of each
 revision, with each used spare's function.
 
+
+The 100 MHz grade
+=================
+
+The grade ``maizuru_dsp_100mhz`` is revision A1's function implemented again for ``core_clk`` at 10.0 ns.
+It has A0's outline, pins, pin file, macros and grid, so it drops into the same chip floorplan, and its
+status field reads revision 1, as A1's does. Its views are delivered in a folder of their own
+(``build/handoff/100mhz``) with the same files as A0's. Its cells, routing and clock trees are its own, so
+no view of A0 or A1 may be mixed with it.
+
+``fab_clk`` stays at 50 MHz, so the inbound port then supplies exactly one word per core cycle, and the
+hub must offer a beat in every fabric cycle for the block to ingest one word a cycle. The event outputs
+and ``core_rst_n`` keep their 5.4 ns outside, which leaves them 4.24 ns inside. The ``core_clk`` tree is
+built of clock buffers alone from a root beside the pin. Its insertion delay, matched by ``fab_clk``'s,
+is larger than A0's, so the chip balances the two pins at about 3.4 ns at the slow corner, against about
+3.0 ns for A0. The macro power in the sign-off is 7.2 mW per 512x32 and 3.6 mW per 1024x8 macro, scaled with the clock.
+The spares are the ordinary mix, with none reserved for a known change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` arrival (ns)
+     - ``fab_clk`` arrival (ns)
+   * - ss_100C_1v60
+     - 3.390
+     - 3.402
+   * - tt_025C_1v80
+     - 1.861
+     - 1.883
+   * - ff_n40C_1v95
+     - 1.231
+     - 1.258
+
+Every port slack through the grade's timing models came within 9.3 ps of the flat block's, and never on
+the optimistic side (run handoff-3).

@@ -427,3 +427,45 @@ again. The A1 netlist is proved equal to the patched RTL, and an XOR of the A0 a
 is empty. eco/a1/README.rst gives the mapping, the stage and its results, and ``signoff/maizuru_dsp_a1.toml``
 signs A1 off with A0's limits and a ``[frozen]`` table that holds placement, base layers, clock trees, pins,
 pin order and outline at A0's.
+
+Speed grade at 100 MHz
+======================
+
+The grade ``maizuru_dsp_100mhz`` implements A1's function again from synthesis to GDS with core_clk at
+10.0 ns in func mode. fab_clk, shift mode, uncertainties, port budgets, corners and layers are A0's, and
+so are the outline, the seven macros and their positions, the pin order and the grid. No report gave a
+reason to move a macro. The constraints are A0's with the core period and the crossing bound at 10.0 ns
+(``constraints/maizuru_dsp_100mhz_func.sdc``), and the flow is A0's with its own configuration
+(``flow/config_100mhz.mk``) and build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - core_clk inside a cycle
+     - 10.0 - 0.36
+     - 9.64 ns
+   * - thread_event, core_rst_n inside
+     - 10.0 - 5.4 - 0.36
+     - 4.24 ns
+   * - macro read to capture
+     - 5.0 - 0.58 - 0.36 after the falling edge
+     - 4.06 ns (estimate, typical view derated by 10%)
+   * - inbound words per core cycle at the port
+     - two words a 20.0 ns fabric cycle over 10.0 ns
+     - exactly 1.0, so no stall is allowed in the crossing or parser
+   * - macro power
+     - scaled with the clock
+     - 7.2 mW per 512x32, 3.6 mW per 1024x8
+
+The core_clk tree is planned from the data flow. The pin is on the west edge level with the middle band,
+where almost every core_clk register lies. A clkbuf_16 beside the pin drives a trunk along the band on
+met3 and met4 at twice the width and spacing, to one clkbuf_16 at the middle of the band's free
+registers and one beside the six register-file clock gates, which are moved to the middle of their own
+registers. The tree builder builds trees of clock buffers alone below the first and behind each gate, and
+each branch is then brought within 0.1 ns of the latest one's mean arrival by clock buffers at its head.
+The aims were an insertion delay below A0's 3.4 ns and a spread of at most 0.25 ns at the registers at
+the slow corner. The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
+synthesized.

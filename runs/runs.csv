@@ -26,3 +26,25 @@ handoff-1,1fd8fbb,6,hand-off views of A0 and A1 with the constraints and model c
 signoff-8,ca394d8,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_1.rst
 signoff-a1-4,ca394d8,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_1.rst
 handoff-2,ca394d8,6,make handoff on the release clone (A0 and A1),,,,,,,runs/release_1_1.rst
+g100-bench-1,8d3d676,6,testbench at 10.0 ns on the patched RTL (10 of 11 runs pass; ingest 1.000 and 2.0 MACs a cycle),,,,,,,runs/speed_grade.rst
+g100-synth-1,8d3d676,6,synthesis of the grade for 10.0 ns (layout estimate),1.38,0,,,,244605,runs/speed_grade.rst
+g100-layout-1,1a81535,6,grade layout with A0's tree settings (clock plan off) to GDS,0.07,0,0.15,0,0,,runs/speed_grade.rst
+g100-timing-1,1a81535,6,sign-off timing groups on g100-layout-1 (mean core_clk arrival 2.606 ns),0.611,0,0.101,,,,runs/speed_grade.rst
+g100-layout-t2,1a81535,6,global route trial: clock buffers and the builder's own tree (3.36 ns),0.06,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t3,1a81535,6,global route trial: clock buffers and inverters (3.38 ns),0.05,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t4,1a81535,6,global route trial: as t3 with gate copies (3.15 ns),0.04,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t5,1a81535,6,global route trial: gates moved to their registers' middle (4.19 ns),-0.06,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t6,1a81535,6,global route trial: as t5 with 0.3 ns slew and clusters of 32 (3.33 ns),0.01,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t7,1a81535,6,global route trial: trunk with gates and free registers on one tree (5.07 ns),-0.21,-0.41,0.15,0,,,runs/speed_grade.rst
+g100-layout-t8,1a81535,6,global route trial: trunk and a gates' branch matched as two (3.35 ns),0.04,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t9,1a81535,6,global route trial: every gate's tree matched (the plan; 3.31 ns),0.01,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t10,1a81535,6,global route trial: north and stream bands on one branch off the trunk (3.84 ns),0.03,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t11,1a81535,6,global route trial: clkbuf_1 for the last matching step (3.45 ns),0.09,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t12,1a81535,6,global route trial: gates' trees built first (3.55 ns),0.03,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t13,1a81535,6,global route trials: looser slew and clusters or a 0.2 ns skew limit (3.33 and 3.31 ns),0.04,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-t14,1a81535,6,global route trials: north and stream bands behind a buffer at the trunk's end (3.34 and 3.36 ns),0.10,0,0.15,0,,,runs/speed_grade.rst
+g100-layout-2,1a81535,6,grade layout with the clock plan (t9) to GDS,0.02,0,0.15,0,0,,runs/speed_grade.rst
+g100-timing-2,1a81535,6,sign-off timing groups on g100-layout-2 (parasitics failed on an instance and net of one name),0.583,0,0.109,,,,runs/speed_grade.rst
+g100-signoff-1,b72f73c,6,whole sign-off on g100-layout-2 (25 passed; bench open; coverage mutants gatesim record failed),0.583,0,0.109,,0,342610,runs/speed_grade.rst
+g100-layout-3,ee7ae8d,6,grade layout with the trunk routed as a clock net to GDS,0.02,0,0.11,0,0,,runs/speed_grade.rst
+g100-signoff-2,ee7ae8d,6,recording sign-off on g100-layout-3 (OPEN: 25 passed; bench coverage mutants gatesim open),0.494,0,0.102,,0,341844,runs/speed_grade.rst
