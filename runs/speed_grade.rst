@@ -24,12 +24,12 @@ command's bench gave the same figures (``bench_ingest_words_per_cycle=1``).
 The run that fails is ``test=control``. Its fit of the thread-control squash takes the command one core
 cycle later for each word added to the write packet before it. At 10.0 ns against 20.0 ns every fabric
 beat lands on the same core-clock phase, so the command moves two cycles every second word, and the
-counts by offset come out as 2,1,1,2,2,2,2,1,1,2. Each count is still one more than the thread's slots in
-the five cycles before the command, as the squash rule gives. A0's RTL gives the same counts at 10.0 ns,
-and both RTLs pass the run at 10.5, 11.0 and 12.0 ns. The bench is locked, so the run stays in
-tb/pending, with the coverage, mutant and gate-level items that it leaves open at this level. On the same
-RTL at 12.0 ns, the A1 level measures 100% line and branch coverage and kills 93.3% of all mutants and
-100% of the control mutants.
+counts by offset come out as 2,1,1,2,2,2,2,1,1,2. Every count is 1 or 2, as the squash rule allows for a
+five-cycle window at six threads. A0's RTL gives the same counts at 10.0 ns. The patched RTL passes the
+run at 10.5, 11.0 and 12.0 ns, and A0's passes it at 12.0 ns in its own sign-off. The bench is locked, so
+the run stays in tb/pending, with the coverage, mutant and gate-level items that it leaves open at this
+level. On the same RTL at 12.0 ns, the A1 level measures 100% line and branch coverage and kills 93.3% of
+all mutants and 100% of the control mutants.
 
 Synthesis
 ---------

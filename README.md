@@ -115,9 +115,9 @@ Open:
 
 - The grade is not signed off. Its sign-off ends SIGNOFF OPEN, because the locked testbench's control
   run misjudges the squash count at the 2:1 clock ratio of 10.0 and 20.0 ns. A0's RTL fails it the same
-  way at 10.0 ns and both pass at 10.5 ns and above. The run, and the coverage, mutant and gate-level
-  items that it leaves unmeasured, stand in tb/pending with their reasons, which replaces signoff/pending
-  as the one list of open items.
+  way at 10.0 ns, and the patched RTL passes it at 10.5, 11.0 and 12.0 ns. The run, and the coverage,
+  mutant and gate-level items that it leaves unmeasured, stand in tb/pending with their reasons, which
+  replaces signoff/pending as the one list of open items.
 - The grade's core_clk tree, of clock buffers alone as planned, reaches the registers at 3.486 ns on
   average at the slow corner, 0.09 ns over the aim of staying below A0's 3.4 ns (runs/speed_grade.rst,
   tb/pending under g100-clock-insertion).
