@@ -12,7 +12,7 @@ minutes.
    SIGNOFF PASS maizuru_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS maizuru_dsp_a1: 31 passed; not applicable: rebuilt, levels, faults
    xor: 33 layers through li1 compared, 0 differ
-   Verdict: EQUIVALENT (exit 0)
+   equivalence: routed A1 netlist equal to the patched RTL, scan_en held low
 
 Both levels gave the figures of release 1.0 to the last digit (setup +2.131 and +0.547 ns, hold +0.073
 ns, 4,329,070.7 um2, 25,939 cells), so the record check passed at both. Every one of the project's own
