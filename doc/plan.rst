@@ -467,5 +467,6 @@ registers and one beside the six register-file clock gates, which are moved to t
 registers. The tree builder builds trees of clock buffers alone below the first and behind each gate, and
 each branch is then brought within 0.1 ns of the latest one's mean arrival by clock buffers at its head.
 The aims were an insertion delay below A0's 3.4 ns and a spread of at most 0.25 ns at the registers at
-the slow corner. The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
+the slow corner. The tree reached 3.486 ns on average with a spread of 0.238 ns, so the first aim was
+missed by 0.09 ns (runs/speed_grade.rst). The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
 synthesized.
