@@ -48,3 +48,7 @@ g100-timing-2,1a81535,6,sign-off timing groups on g100-layout-2 (parasitics fail
 g100-signoff-1,b72f73c,6,whole sign-off on g100-layout-2 (25 passed; bench open; coverage mutants gatesim record failed),0.583,0,0.109,,0,342610,runs/speed_grade.rst
 g100-layout-3,ee7ae8d,6,grade layout with the trunk routed as a clock net to GDS,0.02,0,0.11,0,0,,runs/speed_grade.rst
 g100-signoff-2,ee7ae8d,6,recording sign-off on g100-layout-3 (OPEN: 25 passed; bench coverage mutants gatesim open),0.494,0,0.102,,0,341844,runs/speed_grade.rst
+signoff-9,a1fad6e,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_2.rst
+signoff-a1-5,a1fad6e,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_2.rst
+g100-signoff-3,a1fad6e,6,make release on a clean checkout (grade; FAIL on the bench's four open items),0.494,0,0.102,,0,341844,runs/release_1_2.rst
+handoff-3,a1fad6e,6,make handoff on the release clone (A0 A1 and the grade),,,,,,,runs/release_1_2.rst

@@ -239,7 +239,7 @@ earlier whole run g100-signoff-1, on g100-layout-2, had the same verdicts before
 its one other failure, the record, was what the recording run was for.
 
 The project's own checks on the routed grade pass: the scan shift through four chains of 1,453, 1,453,
-1,453 and 1,452 flops, the four-state reset check, the spare report (95 groups, 1.92% of cell area,
+1,453 and 1,452 flops, the four-state reset check, the spare report (95 groups, 1.93% of cell area,
 widest spacing 195.2 um, farthest cell 135.5 um from a group), the clock report and the equivalence of
 the routed netlist with the patched RTL, scan_en held low.
 
@@ -248,7 +248,10 @@ Shared scripts
 
 The grade changed four shared files: the synthesis script, the spare placement and the spare report each
 take a switch that only the grade sets, and the make include takes the flow configuration and a clock
-plan as settings. After the change, A0's placement stage ran again, because its spare script changed,
-and gave a database equal to the old one, so the later stages kept their results. A0's and A1's final
-DEF, GDS and routed netlists are equal byte for byte to those of release 1.1 (sha256 compared on the
-build of runs signoff-8 and signoff-a1-4).
+plan as settings. After the change, A0's placement stage ran again in the working build, because its
+spare script changed, and gave a database equal to the old one, so the later stages kept their results,
+and A0's and A1's final DEF, GDS and routed netlists stayed equal byte for byte to those of release 1.1.
+In the clean build of release 1.2 (runs/release_1_2.rst) the synthesized, routed and final netlists and
+the final DEF of both revisions are again equal byte for byte to release 1.1's, and the GDS files are
+equal as layouts by KLayout's comparison, their bytes differing only in the time stamps that each
+stream-out writes.

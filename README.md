@@ -17,11 +17,19 @@ synthesized and laid out again for a 10.0 ns core clock at A0's outline, macros 
 
 ## Release 1.2
 
-Release 1.2 adds the 100 MHz grade and is not yet recorded: its `make release` on a clean checkout of
-a1fad6e is running. Until then the grade's figures come from runs g100-layout-3 and g100-signoff-2 on
-commit ee7ae8d (runs/speed_grade.rst). The grade ends SIGNOFF OPEN, not signed off, on the locked
-testbench's one miss at 10.0 ns and the items that it leaves unmeasured (tb/pending). A0 and A1 are
-unchanged and stay signed off as in release 1.1.
+Release 1.2 is commit a1fad6e. It adds the 100 MHz grade. `make release` on a clean checkout of that
+commit rebuilt all three levels from the committed files and gave `SIGNOFF PASS maizuru_dsp: 30 passed`
+(run signoff-9) and `SIGNOFF PASS maizuru_dsp_a1: 31 passed` (run signoff-a1-5) with release 1.1's
+figures, and `SIGNOFF FAIL maizuru_dsp_100mhz: 26 passed; failed: bench, coverage, mutants, gatesim`
+(run g100-signoff-3) under the release bars. Of the project's own steps 18 of 19 passed, the one failure
+being that sign-off. `make handoff` in the same clone built and checked the views of all three levels
+(run handoff-3, runs/release_1_2.rst).
+
+A0 and A1 stay signed off. The grade is not signed off: every check of its layout, timing, power and
+equivalence passes at 10.0 ns (setup +0.494 ns, hold +0.102 ns), and its four failures all come from the
+locked testbench's control run, which misjudges the squash count at the 2:1 clock ratio. They stand in
+tb/pending with that reason (runs/speed_grade.rst). Later commits change documents, run records and the
+wording of tb/pending only.
 
 ## Release 1.1
 
@@ -36,7 +44,7 @@ Release 1.1 keeps the design, constraints and layout scripts of release 1.0 (com
 signoff-6 and signoff-a1-2, runs/release_1_0.rst), and both releases gave the same figures to the last
 digit. It corrects the hand-off views. The constraints are now plain SDC with one file for each mode and
 corner, the netlist keeps the antenna diodes that the SPEF names, and each timing model is checked
-against the flat block (runs/handoff_views.rst). Later commits change documents only.
+against the flat block (runs/handoff_views.rst).
 
 ## Targets and results
 
@@ -45,8 +53,8 @@ commit c0521bd), signoff-a1-1 for A1 (the A1 change of run eco-a1-1 on that layo
 9e979e1) and g100-signoff-2 for the grade (the recording run on the layout g100-layout-3 of commit
 ee7ae8d), unless another run is named. The release runs signoff-6 and signoff-a1-2 on commit 94d5322, the
 rebuild on a replaced machine (signoff-7 and signoff-a1-3, runs/rebuild_1_0.rst), the release runs
-signoff-8 and signoff-a1-4 on commit ca394d8 and the release 1.2 runs gave the same A0 and A1 figures to
-the last digit. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty
+signoff-8 and signoff-a1-4 on commit ca394d8 and signoff-9 and signoff-a1-5 on commit a1fad6e gave the
+same A0 and A1 figures to the last digit, and g100-signoff-3 gave the grade's. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty
 (macro timing, power, IR drop) are estimates.
 
 | Target | Specification | A0 | A1 | 100 MHz grade | Run |
@@ -60,7 +68,7 @@ the last digit. The run table is runs/runs.csv. Figures that rest on the SRAMs' 
 | layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | no net above met4 | signoff-5, signoff-a1-1, g100-signoff-2 |
 | static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343% (6.17 mV), estimate | 0.407% (7.33 mV), estimate | signoff-5, signoff-a1-1, g100-signoff-2 |
 | scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; shift simulation passes | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | signoff-5, eco-a1-1, g100-layout-3 |
-| spares | at most 200 um apart, about 2% of cell area, enough for A1 | 97 groups, 194.6 um widest spacing, 2.06% of cell area, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 spare cells left | ordinary mix: 95 groups, 1.92% of cell area, 195.2 um widest spacing | route-t6-5, eco-a1-1, g100-layout-3 |
+| spares | at most 200 um apart, about 2% of cell area, enough for A1 | 97 groups, 194.6 um widest spacing, 2.06% of cell area, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 spare cells left | ordinary mix: 95 groups, 1.93% of cell area, 195.2 um widest spacing | route-t6-5, eco-a1-1, g100-layout-3 |
 | revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty on 33 layers; frozen placement, base layers, clock trees, pins and outline | A1's function synthesized; routed netlist equivalent to the patched RTL | eco-a1-1, signoff-a1-1, g100-layout-3, g100-signoff-2 |
 | throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | 2.0; 1.0 at 10.0 ns, the port's own rate | signoff-5, signoff-a1-1, g100-signoff-2 |
 | size | planned 26,150 cells (customer's estimate about 37,000), ceiling 52,300 | 25,939 cells at 6 threads | 26,065 cells in its own synthesis; layout as A0 | 26,437 cells in its own synthesis for 10.0 ns | signoff-5, signoff-a1-1, g100-signoff-2 |
@@ -108,6 +116,8 @@ Closed:
   four-state reset check, placed-design check, spare report, clock report and equivalence pass. A0 and A1
   stay byte for byte as in release 1.1 (runs/speed_grade.rst).
 - The grade's hand-off views, with the checks that A0's and A1's get (run handoff-3).
+- Release 1.2: `make release` and `make handoff` on a clean checkout of a1fad6e, A0 and A1 SIGNOFF PASS
+  under the release bars with their own checks passing, the grade as above (runs/release_1_2.rst).
 - The 45 ps model pessimism at m_axis_tready, traced to one cell arc of the model writer
   (runs/handoff_views.rst).
 
