@@ -28,8 +28,8 @@ being that sign-off. `make handoff` in the same clone built and checked the view
 A0 and A1 stay signed off. The grade is not signed off: every check of its layout, timing, power and
 equivalence passes at 10.0 ns (setup +0.494 ns, hold +0.102 ns), and its four failures all come from the
 locked testbench's control run, which misjudges the squash count at the 2:1 clock ratio. They stand in
-tb/pending with that reason (runs/speed_grade.rst). Later commits change documents, run records and the
-wording of tb/pending only.
+tb/pending with that reason (runs/speed_grade.rst). Later commits change documents, run records, the
+wording of tb/pending and its one project row only.
 
 ## Release 1.1
 
