@@ -274,6 +274,9 @@ disabled thread's slot stays empty and is never given to another thread. A packe
 completes every ``THREADS`` cycles for each enabled thread, and with every thread enabled the core
 completes one packet (three operations, up to two multiply-accumulates in slot 0) every cycle.
 
+A packet passes through the stages FA, FM, ID, RR, EX1, EX2 and WB in consecutive cycles, so a packet
+fetched in cycle ``c`` reaches EX1 in cycle ``c + 4`` and WB in cycle ``c + 6``.
+
 Inbound packets
 ===============
 
@@ -324,6 +327,47 @@ Thread control
 
 Status read
    Returns the status word. Beats after the header up to ``tlast`` are ignored.
+
+Inbound timing
+--------------
+
+An inbound beat crosses to the core side through the inbound FIFO, whose write pointer passes through
+two flops clocked by ``core_clk``. A beat that transfers at a rising edge of ``fab_clk`` can therefore
+be taken by the parser from the core cycle that starts at the second rising edge of ``core_clk`` after
+that ``fab_clk`` edge. This is the cycle in which the beat crosses. In silicon the first flop can resolve
+one edge late when the two edges fall close together, which delays that beat by one cycle. Simulation
+without delays always gives the second edge.
+
+The parser takes at most one header or one data word a cycle, in the order of the stream. While port 0
+is free, it takes the next one in every cycle in which that one can be taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Next item
+     - Earliest cycle
+   * - header of a packet
+     - the cycle in which its beat crosses
+   * - first word of a memory write
+     - the cycle after its header
+   * - low word of a data beat
+     - the cycle in which its beat crosses
+   * - high word of a data beat
+     - the cycle after the low word
+   * - header after a single-beat command
+     - the cycle after that command's header
+   * - header after a memory write
+     - the cycle of the write's last word, but not the cycle in which the write's last beat crosses
+
+While the inbound FIFO stays backed up, the parser sets the pace at one word a cycle. When the port is
+slower than that, as with a core period of 10.0 ns or less against 20.0 ns, the port sets the pace, the
+words arrive two to a beat and each beat's words are taken in the cycle in which it crosses and the one
+after. A read or status command then holds the parser as `Outbound FIFO ownership`_ describes, and a
+load or store in port 0 holds it as `Data-memory port 0`_ describes.
+
+The parser executes a thread-control command in the cycle after the one in which it takes the header,
+and the command takes effect at the end of that cycle (see `Thread-control write against the thread's own
+packets`_).
 
 Outbound packets
 ================
