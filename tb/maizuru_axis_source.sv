@@ -24,6 +24,10 @@ module maizuru_axis_source (
   longint packets_sent = 0;
   bit flushed = 0;
 
+  // fab_clk edges of the beats that transfer while keep_times is set
+  bit keep_times = 0;
+  realtime moved_times[$];
+
   initial begin
     tdata = '0;
     tkeep = 8'hff;
@@ -59,6 +63,7 @@ module maizuru_axis_source (
     if (moved && !flushed) begin
       beats_sent++;
       if (tlast) packets_sent++;
+      if (keep_times) moved_times.push_back($realtime);
       void'(queue.pop_front());
     end
 

@@ -156,6 +156,11 @@ module maizuru_tb #(
   longint release_cycle = -1;
   int rotation_offset = -1;
 
+  // core_clk edges and the cycles that they start, counted from the reset, while keep_edges is set
+  bit keep_edges = 0;
+  realtime edge_times[$];
+  longint edge_cycles[$];
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (core_low_edges >= 2 && (thread_event & thread_mask()) !== '0)
@@ -166,6 +171,10 @@ module maizuru_tb #(
       rotation_offset = -1;
     end else if (release_cycle < 0) begin
       release_cycle = core_cycle;
+    end
+    if (keep_edges && release_cycle >= 0) begin
+      edge_times.push_back($realtime);
+      edge_cycles.push_back(core_cycle - release_cycle);
     end
     for (int thread = 0; thread < MAX_THREADS; thread++) begin
       bit level;
@@ -1391,14 +1400,197 @@ module maizuru_tb #(
       if (event_rises[thread] != expected_rises[thread]) fail($sformatf("thread %0d started by a discarded beat", thread));
   endtask
 
+  // thread-control commands at ten offsets from the thread's slot, to threads 1 to THREADS - 1 and then 0
+  localparam int OFFSET_MAX_COMMANDS = 10 * MAX_THREADS;
+
+  int offset_between[OFFSET_MAX_COMMANDS];
+  longint offset_header[OFFSET_MAX_COMMANDS];
+  bit offset_port_pace[OFFSET_MAX_COMMANDS];
+  bit offset_judged[OFFSET_MAX_COMMANDS];
+  longint offset_crossings[OFFSET_MAX_COMMANDS][$];
+  longint loaded_crossings[OFFSET_MAX_COMMANDS][$];
+  bit loaded[OFFSET_MAX_COMMANDS];
+
+  function automatic int offset_commands();
+    return 10 * threads;
+  endfunction
+
+  function automatic int offset_thread(int command);
+    return (command / 10 + 1) % threads;
+  endfunction
+
+  // thread 0 counts the slots, and thread 1 does while thread 0 is moved
+  function automatic int offset_counter(int command);
+    return (offset_thread(command) == 0) ? 1 : 0;
+  endfunction
+
+  function automatic int offset_words(int command);
+    return 60 + command % 10;
+  endfunction
+
+  // the counting thread's start, the moved thread's start, the write header, its data beats and the
+  // moving command
+  function automatic int offset_beats(int command);
+    return 4 + (offset_words(command) + 1) / 2;
+  endfunction
+
+  // a beat crosses in the cycle that starts at the second core_clk edge after its fab_clk edge
+  function automatic longint crossing_cycle(realtime moved);
+    int later;
+    later = 0;
+    foreach (edge_times[index]) begin
+      if (edge_times[index] > moved) later++;
+      if (later == 2) return edge_cycles[index];
+    end
+    return -1;
+  endfunction
+
+  // The parser takes one header or word a cycle, each no earlier than its beat crosses. The header behind
+  // the write may go in the cycle of the last word, but not in the cycle in which the last beat crosses.
+  function automatic void predict_header(longint crossings[$], int words, output longint header_cycle,
+                                         output bit port_pace);
+    longint taken;
+    int last_beat;
+    taken = crossings[0];
+    for (int index = 1; index < 3; index++) taken = (crossings[index] > taken + 1) ? crossings[index] : taken + 1;
+    for (int index = 0; index < words; index++) begin
+      taken++;
+      if (index % 2 == 0 && crossings[3 + index / 2] > taken) taken = crossings[3 + index / 2];
+    end
+    last_beat = 3 + (words - 1) / 2;
+    header_cycle = (crossings[last_beat + 1] > taken) ? crossings[last_beat + 1] : taken;
+    if (header_cycle == crossings[last_beat]) header_cycle++;
+    port_pace = header_cycle == crossings[last_beat + 1] && taken <= crossings[last_beat] + 1;
+  endfunction
+
+  // the counting thread sends once between the last kept packet and the new one, and once more for every
+  // fetch of the thread in the five cycles up to the command's, because the command squashes each of them
+  function automatic int expected_between(longint cycle, int thread);
+    int fetches;
+    fetches = 0;
+    for (longint fetch = cycle - 4; fetch <= cycle; fetch++)
+      if (fetch % threads == thread) fetches++;
+    return 1 + fetches;
+  endfunction
+
+  function automatic void split_words(string line, ref string words[$]);
+    int first;
+    words = {};
+    first = -1;
+    for (int index = 0; index <= line.len(); index++) begin
+      bit blank;
+      blank = index == line.len() || line.getc(index) inside {" ", "\t", "\n", "\r"};
+      if (blank && first >= 0) begin
+        words.push_back(line.substr(first, index - 1));
+        first = -1;
+      end else if (!blank && first < 0) begin
+        first = index;
+      end
+    end
+  endfunction
+
+  function automatic bit is_number(string word, bit fraction);
+    int points;
+    points = 0;
+    if (word.len() == 0) return 0;
+    for (int index = 0; index < word.len(); index++) begin
+      if (fraction && word.getc(index) == ".") points++;
+      else if (!(word.getc(index) inside {["0":"9"]})) return 0;
+    end
+    return points <= 1;
+  endfunction
+
+  // One line a command: command, thread, offset, beats, then the cycle in which each beat crosses, counted
+  // from the first beat's. A file written at another core period carries that period's crossings.
+  task automatic read_offset_crossings(string file_name);
+    int file;
+    int line_number;
+    string line;
+    string words[$];
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail($sformatf("offset crossings: cannot read %s", file_name));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      int command;
+      bit parsed;
+      longint crossings[$];
+      line_number++;
+      split_words(line, words);
+      parsed = words.size() >= 4;
+      foreach (words[index]) if (!is_number(words[index], 0)) parsed = 0;
+      command = parsed ? words[0].atoi() : -1;
+      if (command < 0 || command >= offset_commands() || loaded[command]) parsed = 0;
+      if (parsed && (words[1].atoi() != offset_thread(command) || words[2].atoi() != command % 10
+                     || words[3].atoi() != offset_beats(command) || words.size() != 4 + offset_beats(command)))
+        parsed = 0;
+      if (!parsed) begin
+        fail($sformatf("offset crossings: %s line %0d cannot be parsed", file_name, line_number));
+        continue;
+      end
+      crossings = {};
+      for (int index = 4; index < words.size(); index++) crossings.push_back(words[index].atoi());
+      loaded[command] = 1;
+      loaded_crossings[command] = crossings;
+    end
+    $fclose(file);
+    for (int command = 0; command < offset_commands(); command++)
+      if (!loaded[command]) fail($sformatf("offset crossings: %s has no line for command %0d", file_name, command));
+  endtask
+
+  // sign-off does not let the bench write files, so the crossings go to the log for make to collect
+  function automatic void print_offset_crossings();
+    for (int command = 0; command < offset_commands(); command++) begin
+      string line;
+      line = $sformatf("CROSSINGS %0d %0d %0d %0d", command, offset_thread(command), command % 10,
+                       offset_crossings[command].size());
+      foreach (offset_crossings[command][index]) line = {line, $sformatf(" %0d", offset_crossings[command][index])};
+      $display("%s", line);
+    end
+  endfunction
+
+  // the cycle in which the parser takes the moving command's header, from the iteration's handshakes
+  task automatic judge_offset_timing(int command, realtime moved[$]);
+    longint crossings[$];
+    longint relative[$];
+    if (moved.size() != offset_beats(command)) begin
+      fail($sformatf("offset command %0d: %0d beats moved, %0d sent", command, moved.size(), offset_beats(command)));
+      return;
+    end
+    foreach (moved[index]) begin
+      crossings.push_back(crossing_cycle(moved[index]));
+      if (crossings[index] < 0) begin
+        fail($sformatf("offset command %0d: no core cycle recorded for the crossing of beat %0d", command, index));
+        return;
+      end
+      relative.push_back(crossings[index] - crossings[0]);
+    end
+    offset_crossings[command] = relative;
+    if (loaded[command]) foreach (loaded_crossings[command][index])
+      crossings[index] = crossings[0] + loaded_crossings[command][index];
+    predict_header(crossings, offset_words(command), offset_header[command], offset_port_pace[command]);
+    offset_judged[command] = 1;
+  endtask
+
   // a thread-control command to a running thread, at every offset from its slot
   task automatic control_offset_section();
     bit [63:0] beats[$];
     bit [31:0] words[$];
     int expected_rises[MAX_THREADS];
-    int between_at[10];
-    bit fits;
+    int miscount;
+    string file_name;
+    int fitting[$];
+    int latency;
+    bit [7:0] reached;
+    string list;
+    string fits_list;
     $display("thread-control commands at every offset from the thread's slot");
+    miscount = -1;
+    void'($value$plusargs("offset_miscount=%d", miscount));
+    loaded = '{default: 0};
+    if ($value$plusargs("offset_crossings_in=%s", file_name)) read_offset_crossings(file_name);
     put_message_loops();
     put(10, nop(), nop(), sw(5, 0, window(32'h50)));
     put(11, nop(), jal(0, -4), sw(6, 0, window(32'h50)));
@@ -1412,86 +1604,157 @@ module maizuru_tb #(
     u_source.gap_percent = 0;
     u_sink.ready_percent = 100;
 
-    // the write ahead of the command sets the command's cycle, one word a cycle
-    for (int offset = 0; offset < 10; offset++) begin
+    // the write ahead of the command sets the command's cycle
+    for (int command = 0; command < offset_commands(); command++) begin
+      int thread;
+      int counter;
+      int offset;
       longint last_loop_order;
       longint final_order;
       int finals;
       int between;
       bit [31:0] next_value;
+      realtime moved[$];
+      thread = offset_thread(command);
+      counter = offset_counter(command);
+      offset = command % 10;
+      offset_judged[command] = 0;
       expected_rises = event_rises;
-      expected_rises[1]++;
+      expected_rises[thread]++;
       wait_source_idle();
       fab_cycles(20);
       align_start();
-      loop_begin(0);
-      thread_packet(beats, 0, LOOP_SETUP, 1);
+      edge_times = {};
+      edge_cycles = {};
+      keep_edges = 1;
+      u_source.moved_times = {};
+      u_source.keep_times = 1;
+      loop_begin(counter);
+      thread_packet(beats, counter, LOOP_SETUP, 1);
       send_unchecked(beats);
-      thread_packet(beats, 1, 12, 1);
+      thread_packet(beats, thread, 12, 1);
       send_unchecked(beats);
       words = {};
-      for (int index = 0; index < 60 + offset; index++) words.push_back(random.next());
+      for (int index = 0; index < offset_words(command); index++) words.push_back(random.next());
       write_packet(beats, 1, 600, words);
       send(beats);
-      thread_packet(beats, 1, 20, 1);
+      thread_packet(beats, thread, 20, 1);
       send_unchecked(beats);
-      wait_rises(expected_rises, 8'h02);
-      thread_packet(beats, 0, LOOP_A, 0);
+      wait_rises(expected_rises, 8'(1 << thread), 5000);
+      u_source.keep_times = 0;
+      moved = u_source.moved_times;
+      thread_packet(beats, counter, LOOP_A, 0);
       send_unchecked(beats);
+      if (event_rises[thread] < expected_rises[thread]) begin
+        thread_packet(beats, thread, 20, 0);
+        send_unchecked(beats);
+      end
       wait_source_idle();
       fab_cycles(100);
+      keep_edges = 0;
 
       finals = 0;
       last_loop_order = -1;
       final_order = -1;
       next_value = 10;
-      foreach (u_sink.messages[1][index]) begin
+      foreach (u_sink.messages[thread][index]) begin
         received_t got;
-        got = u_sink.messages[1][index];
-        if (got.address != 12'h850) fail($sformatf("thread 1 message %h:%h from no packet of its program", got.address, got.value));
+        got = u_sink.messages[thread][index];
+        if (got.address != 12'h850)
+          fail($sformatf("thread %0d message %h:%h from no packet of its program", thread, got.address, got.value));
         if (got.value == 32'h20) begin
           finals++;
           final_order = got.order;
         end else if (finals > 0) begin
-          fail($sformatf("offset %0d: thread 1 sent %0d after its 0x20 message", offset, got.value));
+          fail($sformatf("offset %0d: thread %0d sent %0d after its 0x20 message", offset, thread, got.value));
         end else begin
-          if (got.value != next_value) fail($sformatf("offset %0d: thread 1 sent %0d, expected %0d", offset, got.value, next_value));
+          if (got.value != next_value)
+            fail($sformatf("offset %0d: thread %0d sent %0d, expected %0d", offset, thread, got.value, next_value));
           next_value = (got.value == 10) ? 11 : 10;
           last_loop_order = got.order;
         end
       end
-      if (finals != 1) fail($sformatf("offset %0d: thread 1 sent %0d messages 0x20", offset, finals));
-      if (last_loop_order < 0) fail($sformatf("offset %0d: thread 1 sent no loop message before the command", offset));
+      if (finals != 1) fail($sformatf("offset %0d: thread %0d sent %0d messages 0x20", offset, thread, finals));
+      if (last_loop_order < 0)
+        fail($sformatf("offset %0d: thread %0d sent no loop message before the command", offset, thread));
       between = 0;
-      foreach (u_sink.messages[0][index])
-        if (u_sink.messages[0][index].order > last_loop_order && u_sink.messages[0][index].order < final_order) between++;
-      between_at[offset] = between;
-      u_sink.messages[1] = {};
-      loop_drain(0);
-      model.thread_control(0, LOOP_A, 0);
-      model_stopped(1, CAUSE_EBREAK);
-      check_status($sformatf("status after the command at offset %0d", offset));
-    end
-
-    // Thread 0 sends in every slot, so its messages between thread 1's last loop message and 0x20
-    // count thread 1's slots from the last packet kept to the new one. That is one more than the
-    // number of its fetches in the five cycles up to the command's cycle, which the command squashes.
-    // The command's cycle moves by one for each offset, from a phase that the bench does not know.
-    fits = 0;
-    for (int phase = 0; phase < threads && !fits; phase++) begin
-      fits = 1;
-      for (int offset = 0; offset < 10; offset++) begin
-        int slots;
-        slots = 0;
-        for (int cycle = offset - 4; cycle <= offset; cycle++)
-          if ((cycle - phase + 2 * threads) % threads == 0) slots++;
-        if (between_at[offset] != 1 + slots) fits = 0;
+      foreach (u_sink.messages[counter][index])
+        if (u_sink.messages[counter][index].order > last_loop_order && u_sink.messages[counter][index].order < final_order)
+          between++;
+      offset_between[command] = between + (command == miscount ? 1 : 0);
+      judge_offset_timing(command, moved);
+      if (finals != 1 || last_loop_order < 0) offset_judged[command] = 0;
+      u_sink.messages[thread] = {};
+      loop_drain(counter);
+      model.thread_control(counter, LOOP_A, 0);
+      if (event_rises[thread] < expected_rises[thread]) begin
+        fail($sformatf("offset %0d: thread %0d did not stop at packet 20", offset, thread));
+        model.thread_control(thread, 20, 0);
+      end else begin
+        model_stopped(thread, CAUSE_EBREAK);
       end
+      check_status($sformatf("status after the command to thread %0d at offset %0d", thread, offset));
     end
-    if (!fits) fail($sformatf("messages of thread 0 between thread 1's last loop message and 0x20, by offset: %p", between_at));
+    if (miscount >= 0) $display("offset_miscount: command %0d counted one message more", miscount);
+    if ($test$plusargs("offset_crossings_print")) print_offset_crossings();
+
+    // one latency of the command, the same for every command, must give every count
+    for (int candidate = 0; candidate <= 1; candidate++) begin
+      bit fits;
+      fits = offset_judged.sum() with (int'(item)) > 0;
+      foreach (offset_judged[command])
+        if (offset_judged[command] && offset_between[command] !=
+            expected_between(offset_header[command] + 1 + candidate, offset_thread(command)))
+          fits = 0;
+      if (fits) fitting.push_back(candidate);
+    end
+    latency = (fitting.size() > 0) ? fitting[0] : 0;
+
+    reached = 0;
+    foreach (offset_judged[command]) begin
+      longint cycle;
+      int position;
+      string pace;
+      if (!offset_judged[command]) continue;
+      cycle = offset_header[command] + 1 + latency;
+      position = int'((cycle - offset_thread(command)) % threads);
+      reached[position] = 1;
+      pace = offset_port_pace[command] ? "port" : "parser";
+      $display("OFFSET thread=%0d offset=%0d words=%0d between=%0d expected=%0d cycle=%0d position=%0d pace=%s",
+               offset_thread(command), command % 10, offset_words(command), offset_between[command],
+               expected_between(cycle, offset_thread(command)), cycle, position, pace);
+    end
+    list = "";
+    for (int position = 0; position < threads; position++)
+      if (reached[position]) list = {list, (list.len() > 0) ? "," : "", $sformatf("%0d", position)};
+    fits_list = "none";
+    if (fitting.size() > 0) fits_list = $sformatf("%0d", fitting[0]);
+    if (fitting.size() > 1) fits_list = {fits_list, $sformatf(",%0d", fitting[1])};
+    $display("OFFSET latency=%s positions=%s commands=%0d", fits_list, list, offset_commands());
+
+    if (fitting.size() == 0) begin
+      string misses[2];
+      for (int candidate = 0; candidate <= 1; candidate++) begin
+        misses[candidate] = "";
+        foreach (offset_judged[command])
+          if (offset_judged[command] && offset_between[command] !=
+              expected_between(offset_header[command] + 1 + candidate, offset_thread(command)))
+            misses[candidate] = {misses[candidate], (misses[candidate].len() > 0) ? "," : "", $sformatf("%0d", command)};
+      end
+      fail($sformatf("thread-control counts fit no latency: commands %s miss at latency 0, %s at latency 1",
+                     misses[0], misses[1]));
+    end
+    if (reached != thread_mask())
+      fail($sformatf("thread-control commands reached positions %s of 0 to %0d", list, threads - 1));
   endtask
 
   task automatic test_control();
+
+    // +offsets_only runs the offset section alone after the start-up
+    if ($test$plusargs("offsets_only")) begin
+      control_offset_section();
+      return;
+    end
     u_source.gap_percent = 20;
     u_sink.ready_percent = 70;
     begin
@@ -2109,22 +2372,69 @@ module maizuru_tb #(
     read_check(REPLAY_WORD, LENGTH, "write against four polling threads");
   endtask
 
-  // Thread 0 is idle and the others poll, so in A1 thread 4 takes every squash. The reply that returns the
-  // flag clears it, and so does a core reset.
+  // A1 rule against a data-memory write that starts with the parser idle. Each word waits from its
+  // earliest cycle, loses every cycle in which a polling thread's load is in EX1, and wins at an idle
+  // slot or in the fourth cycle, where the load's packet is squashed.
+  function automatic bit [7:0] predict_replay_flags(longint crossings[$], int words, bit [7:0] pollers);
+    bit [7:0] flags;
+    longint cycle;
+    flags = 0;
+    cycle = crossings[0];
+    for (int index = 0; index < words; index++) begin
+      int lost;
+      cycle++;
+      if (index % 2 == 0 && crossings[1 + index / 2] > cycle) cycle = crossings[1 + index / 2];
+      lost = 0;
+      while (pollers[int'((cycle - 4) % threads)]) begin
+        if (lost == 3) begin
+          flags[int'((cycle - 4) % threads)] = 1;
+          break;
+        end
+        lost++;
+        cycle++;
+      end
+    end
+    return flags;
+  endfunction
+
+  // Thread 0 is idle and the others poll, so in A1 thread 4 takes the squashes, and thread 5 one more when
+  // the write starts to wait in thread 2's slot. The reply that returns the flags clears them, and so does a
+  // core reset.
   task automatic replay_clear_section();
     bit [63:0] status;
     bit [31:0] words[$];
     bit [7:0] want;
+    realtime moved[$];
     int expected_rises[MAX_THREADS];
     $display("replay flag set, returned, cleared, and cleared by a core reset");
     expected_rises = event_rises;
     start_pollers(thread_mask() & ~8'h01, 4000, expected_rises);
-    want = (revision == 1 && threads >= 5) ? 8'h10 : 8'h00;
     if (threads < 5) $display("three polling threads and an idle slot at THREADS %0d: no replay flag expected", threads);
 
     random_words(64, words);
+    edge_times = {};
+    edge_cycles = {};
+    keep_edges = 1;
+    u_source.moved_times = {};
+    u_source.keep_times = 1;
     write_data(REPLAY_WORD, words);
     read_check(REPLAY_WORD, 64, "write beside an idle slot");
+    u_source.keep_times = 0;
+    keep_edges = 0;
+    want = 0;
+    if (revision == 1) begin
+      longint crossings[$];
+      bit crossed;
+      moved = u_source.moved_times;
+      crossed = moved.size() >= 33;
+      for (int index = 0; index < 33 && crossed; index++) begin
+        crossings.push_back(crossing_cycle(moved[index]));
+        if (crossings[index] < 0) crossed = 0;
+      end
+      if (!crossed) fail("replay: no core cycle recorded for the crossing of the write's beats");
+      else want = predict_replay_flags(crossings, 64, thread_mask() & ~8'h01);
+    end
+    $display("replay flags %h expected from the crossings of the write", want);
     read_status(status);
     if (status[23:16] != want)
       fail($sformatf("idle slot and four losses: status %h, replay flags %h expected", status, want));
