@@ -9,9 +9,10 @@ include tools/g100.mk
 include tools/unit_counts.mk
 include tools/bench_threads.mk
 include model/murphi/model.mk
+include tests/offsets.mk
 
-.PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-layout ci-equiv ci-early \
-  ci-placed-check ci-own-cases
+.PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-offsets ci-layout ci-equiv \
+  ci-early ci-placed-check ci-own-cases
 
 all: pnr
 
@@ -30,7 +31,7 @@ equiv-placed-ci: placed-netlist
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(abspath $(SCAN_DIR)/maizuru_dsp.placed.v)
 
 # CI: every step runs, and the count closes the log
-CI_STEPS := ci-function ci-g100-function ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
+CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -44,9 +45,12 @@ ci:
 
 ci-function: function
 
-# the 100 MHz grade's testbench on the patched RTL at 10.0 ns, whose one locked miss leaves it open
+# the 100 MHz grade's testbench on the patched RTL at 10.0 ns
 ci-g100-function: g100-design
 	signoff run $(G100_CONFIG) --only lock,design,bench --out build/signoff/g100-function
+
+# the control run's command offsets at nineteen core periods, and the bad cases of its check
+ci-offsets: offset-sweep offset-cases
 
 # the testbench at four and five threads, and its check on a wrong count
 ci-threads: bench-threads bench-threads-cases
