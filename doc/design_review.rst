@@ -291,6 +291,65 @@ both are judged at the grade's sign-off level (``maizuru_dsp_100mhz``).
      - None needed. The crossing and the parser sustain one word a cycle at the port's own rate.
      - ``test=ingest`` at 10.0 ns (``make g100-bench``, sign-off bench of the grade)
 
+Testbench at every clock ratio
+==============================
+
+fab_clk is asynchronous to core_clk, so a check of the testbench must hold at every ratio of the two
+clocks. Release 1.2's control run did not, and the grade's sign-off failed on a correct design. The cases
+below were found by reading that failure. Each is fixed in the testbench, with the rule that it rests on
+stated in the interface specification, section "Inbound timing".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - TB-01
+     - With core_clk at 10.0 ns and fab_clk at 20.0 ns, a write of 60 + k words ahead of a thread-control
+       command arrives two words a beat, so the command's cycle moves by 0, 2, 2, 4, 4 and so on over the
+       ten offsets, and a correct design gives the counts 2,1,1,2,2,2,2,1,1,2. The control run expected
+       one cycle for each word and failed the design.
+     - serious
+     - The expected cycle of each command is computed from the transfer edges that the source records and
+       the parser's rules, so it follows whichever side sets the pace.
+     - ``test=control`` at 10.0 ns in the grade's sign-off; ``make offset-sweep`` from 8.0 to 14.0 ns
+   * - TB-02
+     - At 2:1 the six-cycle rotation spans three fabric cycles, so a command behind a write keeps one parity
+       against thread 1's fetch cycles and reaches only three of the six positions. A design without the
+       squash in EX1 or at the fetch cycle itself gave the same counts.
+     - serious
+     - The ten offsets run for every thread in turn, so threads of both parities are moved, and the run
+       fails unless every position is reached. With thread 0 among them, the section also catches a
+       redirect flag that one thread's command fails to set, which survived as a sign-off mutant at
+       10.0 ns while only threads 1 and 2 were moved.
+     - ``make offset-cases`` (each squash term taken out, and thread 0's redirect flag, each failing at
+       10.0 ns in this section alone); ``make offset-sweep`` (positions by period)
+   * - TB-03
+     - A fit of the thread phase, or one that accepts either pacing rule, absorbs a uniform delay of the
+       command.
+     - serious
+     - The thread phase comes from the timing of issue, counted from reset. The one free value is a
+       latency of 0 or 1 cycle for the whole run, for a synchronizer that resolves late. A design that
+       delays every command by exactly one cycle therefore passes, which tb/README.rst lists.
+     - ``make offset-cases`` (one count changed by one at 10.0 and at 12.0 ns, and the 12.0 ns counts
+       judged against the 10.0 ns transfer times)
+   * - TB-04
+     - Between 10.05 and 10.30 ns the pace alternates by offset, and a sweep in steps of 0.5 ns never
+       sees it.
+     - moderate
+     - The sweep adds 10.05 to 10.30 ns in steps of 0.05 ns and records the side that set the pace at each
+       offset.
+     - ``make offset-sweep`` (runs/offset_sweep.rst)
+   * - TB-05
+     - The pacing rule rested on facts that only the testbench's notes gave.
+     - minor
+     - The interface specification states it once, and the testbench and its notes cite that section.
+     - none needed (a document change)
+
 Model findings
 ==============
 

@@ -470,3 +470,18 @@ The aims were an insertion delay below A0's 3.4 ns and a spread of at most 0.25 
 the slow corner. The tree reached 3.486 ns on average with a spread of 0.238 ns, so the first aim was
 missed by 0.09 ns (runs/speed_grade.rst). The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
 synthesized.
+
+Verification at every clock ratio
+=================================
+
+fab_clk is asynchronous to core_clk, so every check of the testbench must hold at any ratio of the two
+clocks, and none takes a core cycle count from a word count alone. While the inbound FIFO stays backed
+up, the parser sets the pace at one word a core cycle. Where the port is slower than the parser, as with
+a core period of 10.0 ns or less against 20.0 ns, the words arrive two to a beat. The interface
+specification states both rules and the cycle in which a thread-control command takes effect (section
+"Inbound timing"). The testbench computes its expected cycles from them and from the transfer edges that
+its source records, with the thread phase taken from the timing of issue and one latency of 0 or 1 cycle
+as the only free value. At 2:1 the six-cycle rotation spans three fabric cycles, so a command behind a
+write keeps one parity against a thread's fetch cycles, and the control run sends commands to every
+thread, of both parities, to reach all six positions. ``make offset-sweep`` runs the control run at core periods from
+8.0 to 14.0 ns, with finer steps between 10.05 and 10.30 ns where the pace changes from offset to offset.
