@@ -56,6 +56,10 @@ Synthesis for 10.0 ns (``make g100-synth``) left 1.38 ns by its own layout estim
      - 5,621
      - 244,605
 
+These are the synthesis script's counts, which include the seven SRAM macros. The sign-off command
+counts the same netlists without them (25,939, 26,065 and 26,437 cells), and the README's size row gives
+that count.
+
 With the units kept apart (``make g100-unit-counts``), only the MAC slot grew at 10.0 ns (4,108 to
 4,204 cells), and the register file (14,964 to 14,547), the ALU/branch slot (1,182 to 1,108), the
 sequencer and the decoder came out smaller. The kept builds do not add up to the flat ones (27,018 and
