@@ -58,3 +58,7 @@ fn-g100,7b668c5,6,sign-off function groups on the patched RTL at 10.0 ns with th
 offset-sweep-1,482ebfe,6,make offset-sweep: control run on the patched RTL at 19 core periods from 8.0 to 14.0 ns (19 pass),,,,,,,runs/offset_sweep.rst
 offset-cases-1,482ebfe,6,make offset-cases: 7 bad cases of the offset check fail as they must,,,,,,,runs/speed_grade.rst
 g100-signoff-4,482ebfe,6,recording sign-off on g100-layout-3 with the corrected testbench (PASS: 29 passed),0.494,0,0.102,,0,341844,runs/speed_grade.rst
+signoff-10,482ebfe,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_3.rst
+signoff-a1-6,482ebfe,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_3.rst
+g100-signoff-5,482ebfe,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_3.rst
+handoff-4,482ebfe,6,make handoff on the release clone (A0 A1 and the grade),,,,,,,runs/release_1_3.rst
