@@ -483,5 +483,6 @@ specification states both rules and the cycle in which a thread-control command 
 its source records, with the thread phase taken from the timing of issue and one latency of 0 or 1 cycle
 as the only free value. At 2:1 the six-cycle rotation spans three fabric cycles, so a command behind a
 write keeps one parity against a thread's fetch cycles, and the control run sends commands to every
-thread, of both parities, to reach all six positions. ``make offset-sweep`` runs the control run at core periods from
-8.0 to 14.0 ns, with finer steps between 10.05 and 10.30 ns where the pace changes from offset to offset.
+thread, of both parities, to reach all six positions. ``make offset-sweep`` runs the control run at core
+periods from 8.0 to 14.0 ns, with finer steps between 10.05 and 10.30 ns where the pace changes from
+offset to offset.
