@@ -14,13 +14,16 @@ proc judge {name ok detail} {
 
 # settings of the flow
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*([^$]*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+# CHECK_CONFIG lists the level's configuration files in the order the flow reads them, later ones winning
+foreach config_file $::env(CHECK_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*([^$]*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
@@ -79,6 +82,15 @@ judge utilization [expr {[llength $unknown] == 0 && $cell_area > 0
   [format "%.2f%% at start, target %s +- %s (cells %.0f um2, macros %.0f um2, core %.0f um2)%s" $utilization \
     [setting TARGET_UTILIZATION] [setting UTILIZATION_TOLERANCE] $cell_area $macro_area $core_area \
     [expr {[llength $unknown] ? ", unknown cells [lsort -unique $unknown]" : ""}]]
+# aspect ratio of the core, where the level sets one
+if {[dict exists $settings ASPECT_RATIO]} {
+  set aspect [expr {[microns [$core dx]] / [microns [$core dy]]}]
+  judge aspect_ratio [expr {abs($aspect - [setting ASPECT_RATIO]) <= [setting ASPECT_TOLERANCE]}] \
+    [format "core %.2f by %.2f um, %.4f:1, target %s:1 +- %s" [microns [$core dx]] [microns [$core dy]] $aspect \
+      [setting ASPECT_RATIO] [setting ASPECT_TOLERANCE]]
+} else {
+  puts "NOTE aspect_ratio: the flow's configuration sets none; the outline is the frozen one"
+}
 judge macro_area [expr {abs($macro_area - [setting MACRO_AREA]) < 1.0}] \
   [format "%.0f um2 in the netlist, %s planned" $macro_area [setting MACRO_AREA]]
 
@@ -91,7 +103,13 @@ foreach inst [$block getInsts] {
 }
 set grid [$tech getManufacturingGrid]
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
-set channel [expr {round([setting MACRO_CHANNEL] * $dbu)}]
+# a row's channel is MACRO_CHANNEL unless the configuration names one for the row
+proc row_channel {master} {
+  global settings
+  set name [expr {[string match *32x512* $master] ? "INSTRUCTION_CHANNEL" : "DATA_CHANNEL"}]
+  setting [expr {[dict exists $settings $name] ? $name : "MACRO_CHANNEL"}]
+}
+set routing_only_gap [expr {[dict exists $settings ROUTING_ONLY_GAP] ? round([setting ROUTING_ONLY_GAP] * $dbu) : 0}]
 set pitch [expr {round([setting MACRO_TOP_PITCH] * $dbu)}]
 set offset [expr {round([setting MACRO_TOP_OFFSET] * $dbu)}]
 set macros {}
@@ -102,6 +120,8 @@ dict for {y row} $rows {
   set top [[[lindex $row 0] getBBox] yMax]
   lappend row_tops $top
   set names [lmap inst $row {$inst getName}]
+  set channel_um [row_channel [[[lindex $row 0] getMaster] getName]]
+  set channel [expr {round($channel_um * $dbu)}]
   set orients [lsort -unique [lmap inst $row {$inst getOrient}]]
   judge orientation [expr {$orients eq "MX"}] "row at [microns $y] um: $orients"
   set off_grid {}
@@ -126,7 +146,26 @@ dict for {y row} $rows {
   set ends [list [lindex $gaps 0] [lindex $gaps end]]
   judge channels [expr {[llength [lsearch -all -not -exact $inner $channel]] == 0
       && [tcl::mathfunc::min {*}$ends] >= $channel}] \
-    "row at [microns $y] um: gaps [lmap gap $gaps {format %.2f [microns $gap]}] um, channel [setting MACRO_CHANNEL] um"
+    "row at [microns $y] um: gaps [lmap gap $gaps {format %.2f [microns $gap]}] um, channel $channel_um um"
+  # gaps narrower than ROUTING_ONLY_GAP carry routes only and hold no row; wider ones hold rows
+  if {$routing_only_gap > 0} {
+    set wrong {}
+    foreach {left right} $edges {
+      set rows_inside 0
+      foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] < $top && [$box yMax] > $y} {
+          incr rows_inside
+        }
+      }
+      set narrow [expr {$right - $left < $routing_only_gap}]
+      if {$narrow && $rows_inside > 0 || !$narrow && $rows_inside == 0} {
+        lappend wrong [format "%.2f-%.2f um with %d rows" [microns $left] [microns $right] $rows_inside]
+      }
+    }
+    judge routing_only [expr {[llength $wrong] == 0}] \
+      "row at [microns $y] um: [expr {[llength $wrong] ? "gaps against the rule: $wrong" : "rows in every gap of [setting ROUTING_ONLY_GAP] um or more and in no narrower gap"}]"
+  }
   set mouths [list [list [expr {[lindex $edges 1] - $channel}] [lindex $edges 1]]]
   foreach {left right} [lrange $edges 2 end-2] {
     lappend mouths [list $left $right]

@@ -31,7 +31,12 @@ proc top_edge {microns rounding} {
   expr {$steps * $pitch + $offset}
 }
 
-set channel [to_dbu $::env(MACRO_CHANNEL)]
+# each row's channel is MACRO_CHANNEL unless the flow names one for the row
+proc row_channel {name} {
+  to_dbu [expr {[info exists ::env($name)] ? $::env($name) : $::env(MACRO_CHANNEL)}]
+}
+set instruction_channel [row_channel INSTRUCTION_CHANNEL]
+set data_channel [row_channel DATA_CHANNEL]
 set instruction_row [macro_row sky130_sram_2kbyte_1rw1r_32x512_8 {u_imem.u_slot([0-9]+).u_macro$}]
 set data_row [macro_row sky130_sram_1kbyte_1rw1r_8x1024_8 {u_dmem.u_lane([0-9]+).u_macro$}]
 
@@ -47,7 +52,7 @@ set data_top [expr {$core_bottom + $::env(STREAM_BAND) + double([$master getHeig
 set data_y [expr {[to_dbu [top_edge $data_top round]] - [$master getHeight]}]
 
 # both rows centred, mirrored about x, with channels between macros and at the ends
-foreach {row y} [list $instruction_row $instruction_y $data_row $data_y] {
+foreach {row y channel} [list $instruction_row $instruction_y $instruction_channel $data_row $data_y $data_channel] {
   set width [[[lindex $row 0] getMaster] getWidth]
   set height [[[lindex $row 0] getMaster] getHeight]
   set count [llength $row]

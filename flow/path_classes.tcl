@@ -1,14 +1,22 @@
-# worst setup path of each class at one corner, flat, with the sign-off parasitics
+# worst setup path of each class at one corner, flat, with the sign-off parasitics; or, given CLASS_ODB, on
+# a placed database with the placement's wire estimates and ideal clocks
 
 foreach lib $::env(CLASS_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(CLASS_NETLIST)
-link_design maizuru_dsp
-read_spef $::env(CLASS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CLASS_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(CLASS_ODB)]} {
+  read_db $::env(CLASS_ODB)
+  read_sdc $::env(CLASS_SDC)
+  source $::env(CLASS_RC_TCL)
+  estimate_parasitics -placement
+} else {
+  read_verilog $::env(CLASS_NETLIST)
+  link_design maizuru_dsp
+  read_spef $::env(CLASS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(CLASS_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 proc on_macro {pin} {
   expr {![get_property $pin is_port] && [string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]}

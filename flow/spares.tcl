@@ -198,8 +198,10 @@ foreach bottom [lsort -integer [dict keys $macro_rows]] {
 
 # cells of a group: two scan flops, a tie cell, and gates by where the group stands
 # The bands hold the logic and get the wider mix. Channels and the north band hold buffers and ties.
-set band_gates {nand2_1 nor2_1 inv_1 a21oi_1}
-set channel_gates {nand2_1 inv_1}
+# A level whose groups must grow to reach its share names its mixes in SPARES_BAND_GATES and
+# SPARES_CHANNEL_GATES.
+set band_gates [expr {[info exists ::env(SPARES_BAND_GATES)] ? $::env(SPARES_BAND_GATES) : {nand2_1 nor2_1 inv_1 a21oi_1}}]
+set channel_gates [expr {[info exists ::env(SPARES_CHANNEL_GATES)] ? $::env(SPARES_CHANNEL_GATES) : {nand2_1 inv_1}}]
 set groups {}
 set group 0
 foreach centre $centres {

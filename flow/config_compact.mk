@@ -1,0 +1,35 @@
+# Flow of the compact derivative: A0's flow with a 1.5:1 outline at 60% utilization at start, a narrower
+# instruction row whose channels carry routes only, and the ordinary spare mix
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# outline from the level's first synthesis (doc/plan.rst, "Compact derivative"): 243,075.6 um2 of cells
+# and 1,666,708 um2 of macros over 4750 sites by 536 rows is 59.95% at 1.499:1
+export CORE_WIDTH = 2185.00
+export CORE_HEIGHT = 1457.92
+export TARGET_UTILIZATION = 60
+export ASPECT_RATIO = 1.5
+export ASPECT_TOLERANCE = 0.01
+
+# macro rows: the data row keeps 60 um channels and 91.9 um ends; the instruction row's 135.7 um of gaps
+# make two channels and two ends of 33.925 um each
+export INSTRUCTION_CHANNEL = 33.925
+export DATA_CHANNEL = 60
+
+# gaps narrower than 60 um carry routes only: their row pieces, 13.9 um between macros and 23.9 um at
+# the ends, are dropped, while the 40 um pieces in the data row's channels stay
+export TAPCELL_TCL = $(FLOW_DIR)/taps_compact.tcl
+export ROUTING_ONLY_GAP = 60
+export ROW_MIN_WIDTH = 30
+
+# 150 south pins over the 2,205.24 um edge, every 31st met2 track
+export SOUTH_PIN_PITCH = 14.26
+
+# A1's logic is synthesized, so the spares are the ordinary mix without A1's own groups
+export SPARES_A1_GROUPS = 0
+
+# The 200 um grid over the smaller outline gives 63 groups, 1.39% of cell area with A0's mixes, so each
+# group gains a multiplexer, an XOR and an OAI for functional changes, the bands' groups an AND as well
+# and the channels' groups a buffer and a NOR: about 2%.
+export SPARES_BAND_GATES = nand2_1 nor2_1 inv_1 a21oi_1 o21ai_1 and2_1 mux2_1 xor2_1
+export SPARES_CHANNEL_GATES = nand2_1 nor2_1 inv_1 buf_2 o21ai_1 mux2_1 xor2_1
