@@ -81,18 +81,22 @@ endef
 FLOORPLAN_RESULTS := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
   2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
 FLOORPLAN_FILES := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_VIEWS) \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOORPLAN_PLAN_FILES)
 FLOORPLAN_SETTINGS := DESIGN_NAME DESIGN_NICKNAME PLATFORM CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LIBS \
   ADDITIONAL_LEFS ADDITIONAL_GDS CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_AREA TARGET_UTILIZATION \
   UTILIZATION_TOLERANCE CORE_AREA DIE_AREA FOOTPRINT_TCL MACRO_PLACEMENT_TCL MACRO_CHANNEL MACRO_HALO NORTH_BAND \
   STREAM_BAND MACRO_TOP_PITCH MACRO_TOP_OFFSET IO_CONSTRAINTS SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH \
   WEST_PIN_PITCH TAPCELL_TCL PDN_TCL STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_PITCH MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POST_FLOORPLAN_TCL
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POST_FLOORPLAN_TCL $(FLOORPLAN_PLAN_SETTINGS)
+# a flow configuration with an outline plan of its own names its scripts and settings here
+FLOORPLAN_PLAN_FILES ?=
+FLOORPLAN_PLAN_SETTINGS ?=
+PLACE_PLAN_SETTINGS ?=
 PLACE_RESULTS := 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
   3_5_place_dp.odb 3_place.odb 3_place.sdc
 PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl
 PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL \
-  PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN
+  PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN $(PLACE_PLAN_SETTINGS)
 CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
 # a flow configuration with a clock tree plan of its own names its script in CTS_PLAN_FILES
 CTS_PLAN_FILES ?=
@@ -132,7 +136,7 @@ pnr-def: $(LAYOUT_PLACED_DEF)
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(LAYOUT_VIEWS))
-LAYOUT_CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SDC=$(LAYOUT_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
+LAYOUT_CHECK_ENV = CHECK_CONFIG="$(FLOW_CONFIG_FILES)" CHECK_SDC=$(LAYOUT_SDC) CHECK_LEFS="$(LAYOUT_LEFS)" \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(filter %.lib,$(LAYOUT_VIEWS))"
 

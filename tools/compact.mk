@@ -1,0 +1,150 @@
+# The compact derivative: revision A1's function at the specification's clocks, implemented from its own
+# synthesis to GDS in a build folder of its own, in a 1.5:1 outline at 60% utilization at start
+
+COMPACT_DIR := build/compact
+
+# synthesis of the patched RTL for A0's constraints, without A1's hooks for spare cells
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_NETLIST := $(COMPACT_SYNTH_DIR)/maizuru_dsp.synth.v
+COMPACT_FUNC_SDC := constraints/maizuru_dsp_func.sdc
+
+.PHONY: compact-synth
+
+$(COMPACT_NETLIST): tools/synth.tcl $(COMPACT_FUNC_SDC) $(A1_STAMP)
+	mkdir -p $(@D)
+	SYNTH_A1_HOOKS=0 gatesyn tools/synth.tcl $(@D) $(THREADS) $(COMPACT_FUNC_SDC) "$(SYNTH_MACRO_LIBS)" $(A1_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
+
+compact-synth: $(COMPACT_NETLIST)
+	@cat $(COMPACT_SYNTH_DIR)/counts.txt
+
+# layout: the project's layout stages with the level's netlist and flow configuration, in a folder of
+# their own
+COMPACT_LAYOUT_DIR ?= $(COMPACT_DIR)/pnr
+COMPACT_FLOW_CONFIG ?= flow/config_compact.mk
+COMPACT_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) \
+  LAYOUT_NETLIST=$(COMPACT_NETLIST) FUNC_SDC=$(COMPACT_FUNC_SDC) FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) \
+  FLOW_CONFIG_FILES="flow/config.mk $(COMPACT_FLOW_CONFIG)" FLOORPLAN_PLAN_FILES=flow/taps_compact.tcl \
+  FLOORPLAN_PLAN_SETTINGS="ASPECT_RATIO ASPECT_TOLERANCE INSTRUCTION_CHANNEL DATA_CHANNEL ROUTING_ONLY_GAP ROW_MIN_WIDTH" \
+  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES"
+
+.PHONY: compact-place compact-cts compact-grt compact-final compact-gds compact-routed-image compact-clock-report \
+  compact-image compact-early
+
+compact-place: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-def pnr-check
+
+compact-image: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-image
+
+compact-cts: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-cts
+
+compact-grt: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-grt
+
+compact-final: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-final
+
+compact-gds: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-gds
+
+compact-routed-image: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-routed-image
+
+compact-clock-report: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) clock-report
+
+# the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run, and
+# the level's flow
+COMPACT_DESIGN := $(COMPACT_DIR)/design.json
+COMPACT_DESIGN_EDIT := .files |= map(sub("^rtl/"; "$(A1_DIR)/rtl/")) | .flow.config = $$config
+
+$(COMPACT_DESIGN): design.json $(A1_STAMP)
+	mkdir -p $(@D)
+	jq --arg config $(COMPACT_FLOW_CONFIG) '$(COMPACT_DESIGN_EDIT)' design.json > $@
+
+.PHONY: compact-design
+compact-design: $(COMPACT_DESIGN)
+
+# sign-off steps of the level: layout to GDS, the sign-off command, and the project's own checks on the
+# routed design
+COMPACT_RESULTS := $(COMPACT_LAYOUT_DIR)/results/sky130hd/maizuru_dsp/base
+COMPACT_PLACED_DEF := $(COMPACT_LAYOUT_DIR)/maizuru_dsp.placed.def
+COMPACT_ROUTED_NETLIST := $(COMPACT_RESULTS)/6_final.v
+COMPACT_FINAL_DEF := $(COMPACT_LAYOUT_DIR)/maizuru_dsp.final.def
+COMPACT_CONFIG := signoff/maizuru_dsp_compact.toml
+
+.PHONY: compact-layout compact-run compact-equiv compact-equiv-placed compact-scan-shift compact-xcheck \
+  compact-spares
+
+compact-layout: $(COMPACT_NETLIST) $(COMPACT_DESIGN)
+	$(COMPACT_LAYOUT) pnr-check pnr-gds pnr-routed-image
+	@cat $(COMPACT_SYNTH_DIR)/counts.txt
+
+compact-run:
+	signoff run $(COMPACT_CONFIG) -j 10 $(SIGNOFF_FLAGS)
+
+# early sign-off on the placed design: constraints and taps
+compact-early: compact-place $(COMPACT_DESIGN)
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PLACED_DEF) --out build/signoff/compact-early
+
+# the routed netlist, and the placed one with its chains stitched, against the patched RTL, with scan_out
+# off both and scan_en held low
+compact-equiv: $(COMPACT_NETLIST)
+	$(call eqcheck_job,$(realpath $(COMPACT_SYNTH_DIR))/eqcheck/routed,tools/eqcheck/placed.yaml,\
+	  $(abspath $(COMPACT_ROUTED_NETLIST)),scan_out,$(A1_RTL),$(COMPACT_SYNTH_DIR))
+
+compact-equiv-placed: compact-place
+	$(MAKE) --no-print-directory $(COMPACT_DIR)/scan/maizuru_dsp.placed.v SCAN_DIR=$(COMPACT_DIR)/scan \
+	  SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb
+	$(call eqcheck_job,$(realpath $(COMPACT_SYNTH_DIR))/eqcheck/placed,tools/eqcheck/placed.yaml,\
+	  $(abspath $(COMPACT_DIR)/scan/maizuru_dsp.placed.v),scan_out,$(A1_RTL),$(COMPACT_SYNTH_DIR))
+
+compact-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_ROUTED_NETLIST) SCAN_DIR=build/scan/compact
+
+compact-xcheck:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(COMPACT_ROUTED_NETLIST) XCHECK_DIR=build/xcheck/compact
+
+# the ordinary spare mix: share, spacing, reach and flops on ungated leaves, with no A1 mapping
+compact-spares:
+	SPARE_A1_MAP=0 $(MAKE) --no-print-directory spare-report SPARE_DEF=$(COMPACT_FINAL_DEF)
+
+# the level's supply sources at the east and west ends of its own met5 straps, generated from the
+# placed design, whose grid is the routed one's
+.PHONY: compact-power-sources
+compact-power-sources: compact-place
+	python3 flow/power_sources.py $(COMPACT_PLACED_DEF) signoff/maizuru_dsp_compact.power.toml
+
+# nets that cross each macro row against its gaps' tracks, on the placed design, and on A0's for comparison
+.PHONY: compact-row-crossings
+compact-row-crossings: compact-place
+	@for level in compact/pnr pnr; do \
+	  echo "== $$level"; \
+	  CROSSING_ODB=build/$$level/results/sky130hd/maizuru_dsp/base/3_place.odb MET2_ADJUSTMENT=0.35 MET4_ADJUSTMENT=0.1 \
+	    $(LAYPNR) -exit -no_init -threads 4 flow/row_crossings.tcl > build/compact/row_crossings_$$(dirname $$level | tr / _).log 2>&1 \
+	    || { tail -5 build/compact/row_crossings_*.log; exit 1; }; \
+	  grep '^row' build/compact/row_crossings_$$(dirname $$level | tr / _).log; \
+	done
+
+# worst setup path of each class at the slow corner: on the placed design with the placement's estimates,
+# and on the routed design with the sign-off command's parasitics
+COMPACT_CLASS_SPEF ?= build/signoff/maizuru_dsp_compact/parasitics/ss_100C_1v60.spef
+
+.PHONY: compact-path-classes-placed compact-path-classes
+compact-path-classes-placed: compact-place
+	CLASS_LIBS="$(SYNTH_SLOW_LIB) $(foreach master,$(SRAM_MASTERS),$(COMPACT_LAYOUT_DIR)/views/$(master)_TT_1p8V_25C.lib)" \
+	  CLASS_ODB=$(COMPACT_RESULTS)/3_place.odb CLASS_SDC=$(COMPACT_FUNC_SDC) \
+	  CLASS_RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/path_classes.tcl > $(COMPACT_DIR)/path_classes_placed.log 2>&1 \
+	  || { tail -20 $(COMPACT_DIR)/path_classes_placed.log; exit 1; }
+	@grep '^class' $(COMPACT_DIR)/path_classes_placed.log
+
+compact-path-classes:
+	CLASS_LIBS="$(SYNTH_SLOW_LIB) $(SYNTH_MACRO_LIBS)" CLASS_NETLIST=$(COMPACT_ROUTED_NETLIST) \
+	  CLASS_SPEF=$(COMPACT_CLASS_SPEF) CLASS_SDC=$(COMPACT_FUNC_SDC) \
+	  sta -no_init -exit flow/path_classes.tcl > $(COMPACT_DIR)/path_classes.log 2>&1 \
+	  || { tail -20 $(COMPACT_DIR)/path_classes.log; exit 1; }
+	@grep '^class' $(COMPACT_DIR)/path_classes.log
