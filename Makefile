@@ -13,7 +13,7 @@ include model/murphi/model.mk
 include tests/offsets.mk
 
 .PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-offsets ci-layout ci-equiv \
-  ci-early ci-placed-check ci-own-cases
+  ci-early ci-placed-check ci-own-cases ci-compact
 
 all: pnr
 
@@ -32,7 +32,8 @@ equiv-placed-ci: placed-netlist
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(abspath $(SCAN_DIR)/maizuru_dsp.placed.v)
 
 # CI: every step runs, and the count closes the log
-CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases
+CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases \
+  ci-compact
 
 ci:
 	@passed=0; failed=0; \
@@ -68,12 +69,18 @@ ci-placed-check: pnr-check pnr-check-cases
 
 ci-own-cases: scan-cases xcheck-rtl xcheck-cases
 
+# the compact derivative through placement: the placed check and its bad cases, the spare report, the
+# early sign-off and the equivalence of the placed netlist with its chains
+ci-compact: compact-place compact-check-cases compact-placed-spares compact-early compact-equiv-placed
+
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
 SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks \
   signoff-a1-layout signoff-a1-run signoff-a1-equiv signoff-a1-xor signoff-a1-scan-shift signoff-a1-xcheck \
   signoff-g100-layout signoff-g100-run signoff-g100-equiv signoff-g100-scan-shift signoff-g100-xcheck \
-  signoff-g100-spares signoff-g100-clocks
+  signoff-g100-spares signoff-g100-clocks \
+  signoff-compact-layout signoff-compact-run signoff-compact-equiv signoff-compact-scan-shift \
+  signoff-compact-xcheck signoff-compact-spares signoff-compact-clocks
 ROUTED_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_A1_CONFIG := signoff/maizuru_dsp_a1.toml
 
@@ -137,6 +144,22 @@ signoff-g100-xcheck: g100-xcheck
 signoff-g100-spares: g100-spares
 
 signoff-g100-clocks: g100-clock-report
+
+# the compact derivative: its own synthesis and layout, its sign-off, and the project's own checks
+signoff-compact-layout: compact-layout
+
+signoff-compact-run:
+	$(MAKE) --no-print-directory compact-run
+
+signoff-compact-equiv: compact-equiv
+
+signoff-compact-scan-shift: compact-scan-shift
+
+signoff-compact-xcheck: compact-xcheck
+
+signoff-compact-spares: compact-spares
+
+signoff-compact-clocks: compact-clock-report
 
 # a release: the whole sign-off of every level with the release bars
 .PHONY: release

@@ -164,7 +164,7 @@ dict for {y row} $rows {
       }
     }
     judge routing_only [expr {[llength $wrong] == 0}] \
-      "row at [microns $y] um: [expr {[llength $wrong] ? "gaps against the rule: $wrong" : "rows in every gap of [setting ROUTING_ONLY_GAP] um or more and in no narrower gap"}]"
+      "row at [microns $y] um: [expr {[llength $wrong] ? "gaps against the rule: [join $wrong {, }]" : "rows in every gap of [setting ROUTING_ONLY_GAP] um or more and in no narrower gap"}]"
   }
   set mouths [list [list [expr {[lindex $edges 1] - $channel}] [lindex $edges 1]]]
   foreach {left right} [lrange $edges 2 end-2] {

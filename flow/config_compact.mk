@@ -29,7 +29,12 @@ export SOUTH_PIN_PITCH = 14.26
 export SPARES_A1_GROUPS = 0
 
 # The 200 um grid over the smaller outline gives 63 groups, 1.39% of cell area with A0's mixes, so each
-# group gains a multiplexer, an XOR and an OAI for functional changes, the bands' groups an AND as well
-# and the channels' groups a buffer and a NOR: about 2%.
-export SPARES_BAND_GATES = nand2_1 nor2_1 inv_1 a21oi_1 o21ai_1 and2_1 mux2_1 xor2_1
-export SPARES_CHANNEL_GATES = nand2_1 nor2_1 inv_1 buf_2 o21ai_1 mux2_1 xor2_1
+# group gains a multiplexer, an XOR, an OAI and an AOI22 for functional changes, the bands' groups an AND
+# as well and the channels' groups a buffer and a NOR: about 2% of the routed cell area.
+export SPARES_BAND_GATES = nand2_1 nor2_1 inv_1 a21oi_1 o21ai_1 a22oi_1 and2_1 mux2_1 xor2_1
+export SPARES_CHANNEL_GATES = nand2_1 nor2_1 inv_1 buf_2 o21ai_1 a22oi_1 mux2_1 xor2_1
+
+# The west end gap of the instruction row holds no rows, and the north band few flops, so the nearest leaf
+# to slot 0's write-port clock pin lies 528 um away. Such a pin gets a copy of its leaf's driver instead
+# of that long wire on the leaf, which pushed the leaf's slew past the limit.
+export MACRO_CLOCK_SIBLING_DISTANCE = 300

@@ -189,7 +189,26 @@ foreach entry $::macro_clock_pins {
     $iterm disconnect
   }
   lassign $best error net distance arrival
-  $iterm connect $net
+
+  # A pin far from every leaf would load its leaf with a long wire, so it gets a copy of the leaf's
+  # driver beside that driver, on the same parent net, where the flow sets MACRO_CLOCK_SIBLING_DISTANCE.
+  if {[info exists ::env(MACRO_CLOCK_SIBLING_DISTANCE)] && $distance > $::env(MACRO_CLOCK_SIBLING_DISTANCE) * $dbu} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set name [string map {. _} $inst_name]_$pin_name
+    set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$name]
+    $sibling setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$sibling getFirstOutput] connect $net
+    $iterm connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $inst_name/$pin_name $root_name slow]
+  } else {
+    $iterm connect $net
+  }
   utl::report [format "%s/%s on %s, %.0f um away, at %.3f ns against %s ns (slow)" $inst_name $pin_name \
     [$net getName] [expr {double($distance) / $dbu}] $arrival \
     [expr {$target eq "" ? "no partner" : [format %.3f $target]}]]
