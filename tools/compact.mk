@@ -27,7 +27,8 @@ COMPACT_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(COMPACT_L
   LAYOUT_NETLIST=$(COMPACT_NETLIST) FUNC_SDC=$(COMPACT_FUNC_SDC) FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) \
   FLOW_CONFIG_FILES="flow/config.mk $(COMPACT_FLOW_CONFIG)" FLOORPLAN_PLAN_FILES=flow/taps_compact.tcl \
   FLOORPLAN_PLAN_SETTINGS="ASPECT_RATIO ASPECT_TOLERANCE INSTRUCTION_CHANNEL DATA_CHANNEL ROUTING_ONLY_GAP ROW_MIN_WIDTH" \
-  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES"
+  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES" \
+  CTS_PLAN_SETTINGS=MACRO_CLOCK_SIBLING_DISTANCE
 
 .PHONY: compact-place compact-cts compact-grt compact-final compact-gds compact-routed-image compact-clock-report \
   compact-image compact-early
@@ -148,3 +149,31 @@ compact-path-classes:
 	  sta -no_init -exit flow/path_classes.tcl > $(COMPACT_DIR)/path_classes.log 2>&1 \
 	  || { tail -20 $(COMPACT_DIR)/path_classes.log; exit 1; }
 	@grep '^class' $(COMPACT_DIR)/path_classes.log
+
+# the placed check must fail A0's 1.25:1 placed design against the derivative's outline, and the derivative
+# with a row added in a routing-only gap of its instruction row
+COMPACT_CHECK_ENV = CHECK_CONFIG="flow/config.mk $(COMPACT_FLOW_CONFIG)" CHECK_SDC=$(COMPACT_LAYOUT_DIR)/maizuru_dsp_repair.sdc \
+  CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SYNTH_SLOW_LIB) $(filter %.lib,$(LAYOUT_VIEWS))"
+COMPACT_CASES := $(COMPACT_DIR)/check_cases
+
+.PHONY: compact-check-cases compact-placed-spares
+compact-check-cases: compact-place pnr-def
+	mkdir -p $(COMPACT_CASES)
+	if $(COMPACT_CHECK_ENV) CHECK_DESIGN=$(LAYOUT_PLACED_DEF) CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads 4 checks/placed_check.tcl > $(COMPACT_CASES)/a0_outline.log 2>&1; then \
+	  echo "placed check passed A0's outline against the derivative's plan"; exit 1; \
+	fi
+	grep '^FAIL aspect_ratio' $(COMPACT_CASES)/a0_outline.log
+	@echo "placed check failed A0's 1.25:1 outline against the derivative's 1.5:1, as it must"
+	python3 tests/cases/placed_check/add_row.py $(COMPACT_PLACED_DEF) $(COMPACT_CASES)/added_row.def 12.42 1098.88 40
+	if $(COMPACT_CHECK_ENV) CHECK_DESIGN=$(COMPACT_CASES)/added_row.def CHECK_NETLIST=$(COMPACT_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads 4 checks/placed_check.tcl > $(COMPACT_CASES)/added_row.log 2>&1; then \
+	  echo "placed check passed a row in a routing-only gap"; exit 1; \
+	fi
+	grep '^FAIL' $(COMPACT_CASES)/added_row.log
+	grep -q '^FAIL routing_only: row at 991.86 um: gaps against the rule: 10.12-44.05 um with 1 rows' $(COMPACT_CASES)/added_row.log
+	@echo "placed check failed a row in the instruction row's west end gap, as it must"
+
+# the spare report on the placed derivative
+compact-placed-spares: compact-place
+	SPARE_A1_MAP=0 $(MAKE) --no-print-directory spare-report SPARE_DEF=$(COMPACT_PLACED_DEF)

@@ -101,8 +101,9 @@ CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
 # a flow configuration with a clock tree plan of its own names its script in CTS_PLAN_FILES
 CTS_PLAN_FILES ?=
 CTS_FILES := flow/cts.tcl flow/cts_repair.tcl tools/estimates.tcl $(CTS_PLAN_FILES)
+CTS_PLAN_SETTINGS ?=
 CTS_SETTINGS := SLOW_RCX_RULES FAST_RCX_RULES PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
-  HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
+  HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN $(CTS_PLAN_SETTINGS)
 GRT_RESULTS := 5_1_grt.odb 5_1_grt.sdc
 GRT_FILES := flow/route.tcl flow/antennas.tcl
 GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL MET1_ADJUSTMENT MET2_ADJUSTMENT MET3_ADJUSTMENT MET4_ADJUSTMENT \
@@ -264,8 +265,8 @@ HANDOFF_CHECK_ENV = HANDOFF_CELL_LEFS="$(LAYOUT_LEFS)" HANDOFF_NETLIST=$(HANDOFF
 .PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases \
   handoff-model-check handoff-model-check-cases
 
-# both revisions, A1 from its change on A0's routed database, and the 100 MHz grade
-handoff: pnr-gds a1-gds g100-gds
+# both revisions, A1 from its change on A0's routed database, the 100 MHz grade and the compact derivative
+handoff: pnr-gds a1-gds g100-gds compact-gds
 	$(MAKE) --no-print-directory handoff-revision
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/a1 HANDOFF_WORK=build/handoff_work/a1 \
 	  HANDOFF_ODB=$(A1_LAYOUT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(A1_FINAL_DEF) \
@@ -273,6 +274,9 @@ handoff: pnr-gds a1-gds g100-gds
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/100mhz HANDOFF_WORK=build/handoff_work/100mhz \
 	  HANDOFF_ODB=$(G100_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(G100_FINAL_DEF) \
 	  HANDOFF_GDS_SOURCE=$(G100_LAYOUT_DIR)/maizuru_dsp.final.gds HANDOFF_SDC_func=$(G100_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/compact HANDOFF_WORK=build/handoff_work/compact \
+	  HANDOFF_ODB=$(COMPACT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(COMPACT_FINAL_DEF) \
+	  HANDOFF_GDS_SOURCE=$(COMPACT_LAYOUT_DIR)/maizuru_dsp.final.gds HANDOFF_SDC_func=$(COMPACT_FUNC_SDC)
 
 handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
