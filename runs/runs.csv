@@ -62,3 +62,10 @@ signoff-10,482ebfe,6,make release on a clean checkout (A0),2.131,0,0.073,,0,3418
 signoff-a1-6,482ebfe,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_3.rst
 g100-signoff-5,482ebfe,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_3.rst
 handoff-4,482ebfe,6,make handoff on the release clone (A0 A1 and the grade),,,,,,,runs/release_1_3.rst
+compact-synth-1,9a2e5dd,6,synthesis of the derivative (its own layout estimate),1.81,0,,,,243076,runs/compact_derivative.rst
+compact-place-1,b795d3c,6,placement with A0's spare mixes before b795d3c (spares 1.39%),1.94,0,,,,311760,runs/compact_derivative.rst
+compact-place-2,b795d3c,6,placement with the grown spare groups (ideal clocks; func constraints),1.936,0,,,,313798,runs/compact_derivative.rst
+compact-grt-1,b795d3c,6,clock trees and global route of compact-place-2 (386 tracks over the adjusted capacity; none short of tracks),1.58,0,0.15,386,,,runs/compact_derivative.rst
+compact-signoff-1,b795d3c,6,sign-off on compact-layout-1 (FAIL: record only; spares 1.87%),1.897,0,0.089,,0,340670,runs/compact_derivative.rst
+compact-signoff-2,2acb4bf,6,recording sign-off on compact-layout-2 with the AOI22 in the spare groups and before the clock-pin copy (FAIL: clock slew 181 ps),2.175,0,0.129,,0,339890,runs/compact_derivative.rst
+compact-signoff-3,2acb4bf,6,recording sign-off on compact-layout-3 (PASS: 29 passed),2.100,0,0.122,,0,339881,runs/compact_derivative.rst
