@@ -350,6 +350,66 @@ stated in the interface specification, section "Inbound timing".
      - The interface specification states it once, and the testbench and its notes cite that section.
      - none needed (a document change)
 
+Compact derivative review
+=========================
+
+The derivative's first outline was 1.25:1 at 60%, with the third instruction macro in the middle band. It
+and the level's limits were reviewed against the budgets, A0's floorplan, grid and path records and the
+macros' pin faces. The cases below moved the outline to 1.5:1, and each is judged on the derivative
+(``maizuru_dsp_compact``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - CD-01
+     - At 1.25:1 the core is 1994.6 um wide, and the four data macros leave 173 um for five gaps. About
+       231 nets across the data row and 76 macro side pins would need about 90% of the adjusted met2 and
+       met4 tracks there, and the gaps that open into the middle band would overflow.
+     - serious
+     - The outline is 1.5:1 at the same utilization. Both rows keep A0's order, and the data row keeps
+       60 um channels. The nets across each row are counted against its gaps' tracks at placement and
+       read on the first global route.
+     - ``make compact-row-crossings`` and the first global route (runs/compact_derivative.rst: 28% and
+       43% of the tracks, no gcell edge short of tracks)
+   * - CD-02
+     - Rows stop 10 um from a macro, so a 34 um gap holds a 14 um row piece. The rule that both supplies
+       reach every row would then force a met4 strap pitch near 13 um over the whole block, taking about
+       38% of met4 and 28% of met2 over the register file.
+     - serious
+     - Gaps narrower than 60 um carry routes only, with no rows and no spares, so the grid keeps A0's
+       strap pitches.
+     - placed-design check, items ``routing_only`` and ``power_grid`` (``make compact-place``, and its bad
+       case in ``make compact-check-cases``)
+   * - CD-03
+     - With the third instruction macro over lanes 2 and 3, their port-0 pins and its write port share
+       one 63 um gap, and its write route runs about 1.6 mm. The plan had timed the fetch address instead.
+     - moderate
+     - Gone with CD-01, since all three instruction macros stay in the north row.
+     - placed-design check, items ``macro_count`` and ``channels``
+   * - CD-04
+     - The locked limit is 3% IR drop, while the plan gives the block half of 3% (27 mV).
+     - minor
+     - No change to the lock, since 3% per rail is the specification's limit for the block at every
+       level. The 27 mV half is the plan's own budget, and the record gives the drop against it.
+     - sign-off IR check of the derivative (compact-signoff-3: 5.97 mV on VDD, an estimate)
+   * - CD-05
+     - A0's supply sources lie at x = 2322.66 um, outside the derivative's die.
+     - minor
+     - The level has its own power configuration, with sources at the ends of its own met5 straps.
+     - ``signoff/maizuru_dsp_compact.power.toml`` (``make compact-power-sources``) and the sign-off IR
+       check
+
+Also found sound: the die of about 3,260,700 um2 at 60% under the goal after the site grid's rounding, the
+band heights, IR drop on the shorter straps, the SRAM half-cycle capture and the one-cycle write paths, the
+150 south pins in the hub's order over the shorter edge, and the spare grid at 200 um, where A0's group
+contents give about 1.7% and the groups grow to reach about 2%.
+
 Model findings
 ==============
 
