@@ -34,3 +34,21 @@ checks passed, as listed in the release 1.0 record.
        off, typical model at the slow corner, each failed as it must
 
 The SRAM timing, power and drop rest on the macros' typical-only views, so those numbers are estimates.
+
+README summary
+--------------
+
+The README gave this account of the release until release 1.4.
+
+Release 1.1 is commit ca394d8. ``make release`` on a clean checkout of that commit rebuilt both revisions
+from the committed files and gave ``SIGNOFF PASS maizuru_dsp: 30 passed`` (run signoff-8) and
+``SIGNOFF PASS maizuru_dsp_a1: 31 passed`` (run signoff-a1-4) with the sign-off command's release bars, the
+record check passing at both levels, and every one of the project's own checks passing: 12 of 12 steps.
+``make handoff`` in the same clone then built and checked the views of both revisions (run handoff-2,
+runs/release_1_1.rst). Both designs are signed off.
+
+Release 1.1 keeps the design, constraints and layout scripts of release 1.0 (commit 94d5322, runs
+signoff-6 and signoff-a1-2, runs/release_1_0.rst), and both releases gave the same figures to the last
+digit. It corrects the hand-off views. The constraints are now plain SDC with one file for each mode and
+corner, the netlist keeps the antenna diodes that the SPEF names, and each timing model is checked
+against the flat block (runs/handoff_views.rst).

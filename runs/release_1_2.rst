@@ -47,3 +47,21 @@ reset check, the spare report (95 groups, 1.93% of cell area, widest spacing 195
      - each failed as it must
 
 The SRAM timing, power and drop rest on the macros' typical-only views, so those numbers are estimates.
+
+README summary
+--------------
+
+The README gave this account of the release until release 1.4.
+
+Release 1.2 is commit a1fad6e. It adds the 100 MHz grade. ``make release`` on a clean checkout of that
+commit rebuilt all three levels from the committed files and gave ``SIGNOFF PASS maizuru_dsp: 30 passed``
+(run signoff-9) and ``SIGNOFF PASS maizuru_dsp_a1: 31 passed`` (run signoff-a1-5) with release 1.1's
+figures, and ``SIGNOFF FAIL maizuru_dsp_100mhz: 26 passed; failed: bench, coverage, mutants, gatesim``
+(run g100-signoff-3) under the release bars. Of the project's own steps 18 of 19 passed, the one failure
+being that sign-off. ``make handoff`` in the same clone built and checked the views of all three levels
+(run handoff-3, runs/release_1_2.rst).
+
+A0 and A1 stay signed off. The grade is not signed off: every check of its layout, timing, power and
+equivalence passes at 10.0 ns (setup +0.494 ns, hold +0.102 ns), and its four failures all come from the
+locked testbench's control run, which misjudged the squash count at the 2:1 clock ratio. They stood in
+tb/pending with that reason (runs/speed_grade.rst) until release 1.3 corrected the testbench.

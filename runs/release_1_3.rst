@@ -50,3 +50,26 @@ of the flat block (A0 and A1 at most 45.0 ps pessimistic at the slow corner, the
 Every bad case of the hand-off checks failed as it must.
 
 The SRAM timing, power and drop rest on the macros' typical-only views, so those numbers are estimates.
+
+README summary
+--------------
+
+The README gave this account of the release until release 1.4.
+
+Release 1.3 is commit 482ebfe. It corrects the testbench at every ratio of the two clocks and signs off
+the 100 MHz grade. ``make release`` on a clean checkout of that commit rebuilt all three levels from the
+committed files and gave ``SIGNOFF PASS maizuru_dsp: 30 passed`` (run signoff-10),
+``SIGNOFF PASS maizuru_dsp_a1: 31 passed`` (run signoff-a1-6) and ``SIGNOFF PASS maizuru_dsp_100mhz: 30
+passed`` (run g100-signoff-5) under the release bars, with 19 of 19 of the project's own steps passing.
+``make handoff`` in the same clone built and checked the views of all three levels (run handoff-4). All
+three designs are signed off (runs/release_1_3.rst). A0's and A1's figures are release 1.2's to the last
+digit, and the netlists and final DEF files of all three levels are equal byte for byte to release 1.2's.
+Later commits change documents and run records only.
+
+The control run's offset section now predicts each thread-control command's cycle from the beats'
+transfer edges and the parser rules that the interface specification states in its section "Inbound
+timing", and moves every thread at ten offsets, so that every position against the thread's fetch cycles
+is reached at any clock ratio. It passes on the patched RTL at nineteen core periods from 8.0 to 14.0 ns
+(``make offset-sweep``, runs/offset_sweep.rst), and ``make offset-cases`` shows it failing on each bad input
+(runs/speed_grade.rst, section "Testbench at every clock ratio"). At 12.0 ns A0 and A1 keep release
+1.2's verdicts, coverage and mutant figures with the corrected bench.
