@@ -69,3 +69,8 @@ compact-grt-1,b795d3c,6,clock trees and global route of compact-place-2 (386 tra
 compact-signoff-1,b795d3c,6,sign-off on compact-layout-1 (FAIL: record only; spares 1.87%),1.897,0,0.089,,0,340670,runs/compact_derivative.rst
 compact-signoff-2,2acb4bf,6,recording sign-off on compact-layout-2 with the AOI22 in the spare groups and before the clock-pin copy (FAIL: clock slew 181 ps),2.175,0,0.129,,0,339890,runs/compact_derivative.rst
 compact-signoff-3,2acb4bf,6,recording sign-off on compact-layout-3 (PASS: 29 passed),2.100,0,0.122,,0,339881,runs/compact_derivative.rst
+signoff-11,368e6bd,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_4.rst
+signoff-a1-7,368e6bd,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_4.rst
+g100-signoff-6,368e6bd,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_4.rst
+compact-signoff-4,368e6bd,6,make release on a clean checkout (compact derivative; PASS: 30 passed),2.100,0,0.122,,0,339881,runs/release_1_4.rst
+handoff-5,368e6bd,6,make handoff on the release clone (all four levels),,,,,,,runs/release_1_4.rst

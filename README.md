@@ -25,7 +25,7 @@ A0's figures come from run signoff-5 (the layout of route-t6-5, scripts of commi
 signoff-a1-1 (the change of eco-a1-1 on that layout, commit 9e979e1), the grade's from g100-signoff-2
 (layout g100-layout-3, commit ee7ae8d; coverage and mutants from g100-signoff-4 on commit 482ebfe) and the
 derivative's from compact-signoff-3 (layout compact-layout-3, commit 2acb4bf), unless another run is
-named. Every release run since has given the same A0, A1 and grade figures to the last digit. The run
+named. Every release run since has given the same figures to the last digit, release 1.4 included. The run
 table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
 drop) are estimates.
 
@@ -57,19 +57,21 @@ cells, and the locked cells limit of 52,300 is twice that. No logic was added or
 
 ## Status
 
-The figures and verdicts below are those of release 1.3 (commit 482ebfe) for A0, A1 and the grade, and of
-compact-signoff-3 (commit 2acb4bf) for the derivative, until release 1.4 records its run.
+Release 1.4 is commit 368e6bd. `make release` on a clean checkout of it rebuilt all four levels from the
+committed files and gave `SIGNOFF PASS` under the release bars for maizuru_dsp (30 passed, run
+signoff-11), maizuru_dsp_a1 (31 passed, signoff-a1-7), maizuru_dsp_100mhz (30 passed, g100-signoff-6)
+and maizuru_dsp_compact (30 passed, compact-signoff-4), with 26 of 26 of the project's own steps passing.
+`make handoff` in the same clone built and checked the views of all four levels (handoff-5). All four
+designs are signed off (runs/release_1_4.rst). Later commits change documents and run records only.
 
 Closed:
 
-- A0, A1 and the 100 MHz grade: SIGNOFF PASS under the release bars with every own check passing, the
-  hand-off views of each built and checked (release 1.3, runs/release_1_3.rst).
-- The compact derivative: SIGNOFF PASS at 12.0 ns with the die-area goal (3,263,049.5 against 3,270,000
+- A0, A1 and the 100 MHz grade: signed off with every own check passing and their hand-off views checked.
+  Their netlists and final DEF files are equal byte for byte to release 1.3's.
+- The compact derivative: signed off at 12.0 ns with the die-area goal (3,263,049.5 against 3,270,000
   um2). The placed-design check, spare report, clock report, scan shift, four-state reset check and
   equivalence of the routed netlist with the patched RTL pass, and its hand-off views pass their checks
   (runs/compact_derivative.rst, doc/plan.rst, section "Compact derivative").
-- A0's, A1's and the grade's floorplan and placement databases built with the derivative's shared
-  scripts are equal byte for byte to release 1.3's.
 - The testbench at every ratio of the two clocks, at four and five threads, and the bad cases of its own
   checks (in CI).
 
@@ -88,6 +90,7 @@ Open:
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.4 | 368e6bd | all four levels signed off, with the compact derivative | runs/release_1_4.rst |
 | 1.3 | 482ebfe | A0, A1 and the grade signed off, testbench at every clock ratio | runs/release_1_3.rst |
 | 1.2 | a1fad6e | A0 and A1 signed off, the grade built but not signed off | runs/release_1_2.rst |
 | 1.1 | ca394d8 | A0 and A1 signed off, corrected hand-off views | runs/release_1_1.rst |
