@@ -121,7 +121,7 @@ compact-power-sources: compact-place
 
 # nets that cross each macro row against its gaps' tracks, on the placed design, and on A0's for comparison
 .PHONY: compact-row-crossings
-compact-row-crossings: compact-place
+compact-row-crossings: compact-place pnr-place
 	@for level in compact/pnr pnr; do \
 	  echo "== $$level"; \
 	  CROSSING_ODB=build/$$level/results/sky130hd/maizuru_dsp/base/3_place.odb MET2_ADJUSTMENT=0.35 MET4_ADJUSTMENT=0.1 \
