@@ -94,3 +94,11 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 3270000
+
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.6
