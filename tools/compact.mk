@@ -3,6 +3,31 @@
 
 COMPACT_DIR := build/compact
 
+# revision A1's RTL with the level's own patch for power: clock gates on the macro ports and the FIFO
+# entries (eco/compact/README.rst)
+COMPACT_PATCH := eco/compact/rtl.patch
+COMPACT_STAMP := $(COMPACT_DIR)/rtl.applied
+COMPACT_RTL := $(patsubst rtl/%,$(COMPACT_DIR)/rtl/%,$(A0_RTL))
+
+.PHONY: compact-rtl compact-bench
+
+# copy A1's patched RTL and patch it; fuzz or an offset fails, as for A1
+compact-rtl: $(COMPACT_STAMP)
+
+$(COMPACT_STAMP): $(COMPACT_PATCH) $(A1_STAMP)
+	rm -rf $(COMPACT_DIR)/rtl
+	mkdir -p $(COMPACT_DIR)
+	cp -r $(A1_DIR)/rtl $(COMPACT_DIR)/rtl
+	patch -p1 -F0 --batch --no-backup-if-mismatch -d $(COMPACT_DIR) < $(COMPACT_PATCH) > $(COMPACT_DIR)/patch.log 2>&1 \
+	  || { cat $(COMPACT_DIR)/patch.log; exit 1; }
+	@if grep -q -i 'offset\|fuzz' $(COMPACT_DIR)/patch.log; then cat $(COMPACT_DIR)/patch.log; exit 1; fi
+	@cat $(COMPACT_DIR)/patch.log
+	touch $@
+
+# the locked testbench's runs and the replay run on the patched RTL, with the kit's cell models
+compact-bench: $(COMPACT_STAMP)
+	$(call a1_bench,$(COMPACT_DIR)/bench,$(COMPACT_RTL))
+
 # synthesis of the patched RTL for A0's constraints, without A1's hooks for spare cells
 COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
 COMPACT_NETLIST := $(COMPACT_SYNTH_DIR)/maizuru_dsp.synth.v
@@ -10,9 +35,9 @@ COMPACT_FUNC_SDC := constraints/maizuru_dsp_func.sdc
 
 .PHONY: compact-synth
 
-$(COMPACT_NETLIST): tools/synth.tcl $(COMPACT_FUNC_SDC) $(A1_STAMP)
+$(COMPACT_NETLIST): tools/synth.tcl $(COMPACT_FUNC_SDC) $(COMPACT_STAMP)
 	mkdir -p $(@D)
-	SYNTH_A1_HOOKS=0 gatesyn tools/synth.tcl $(@D) $(THREADS) $(COMPACT_FUNC_SDC) "$(SYNTH_MACRO_LIBS)" $(A1_RTL) \
+	SYNTH_A1_HOOKS=0 gatesyn tools/synth.tcl $(@D) $(THREADS) $(COMPACT_FUNC_SDC) "$(SYNTH_MACRO_LIBS)" $(COMPACT_RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
 
@@ -28,7 +53,7 @@ COMPACT_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(COMPACT_L
   FLOW_CONFIG_FILES="flow/config.mk $(COMPACT_FLOW_CONFIG)" FLOORPLAN_PLAN_FILES=flow/taps_compact.tcl \
   FLOORPLAN_PLAN_SETTINGS="ASPECT_RATIO ASPECT_TOLERANCE INSTRUCTION_CHANNEL DATA_CHANNEL ROUTING_ONLY_GAP ROW_MIN_WIDTH" \
   PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES" \
-  CTS_PLAN_SETTINGS=MACRO_CLOCK_SIBLING_DISTANCE
+  CTS_PLAN_SETTINGS="MACRO_CLOCK_SIBLING_DISTANCE CLOCK_GATES_AT_CENTRE"
 
 .PHONY: compact-place compact-cts compact-grt compact-final compact-gds compact-routed-image compact-clock-report \
   compact-image compact-early
@@ -60,9 +85,9 @@ compact-clock-report: $(COMPACT_NETLIST)
 # the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run, and
 # the level's flow
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json
-COMPACT_DESIGN_EDIT := .files |= map(sub("^rtl/"; "$(A1_DIR)/rtl/")) | .flow.config = $$config
+COMPACT_DESIGN_EDIT := .files |= map(sub("^rtl/"; "$(COMPACT_DIR)/rtl/")) | .flow.config = $$config
 
-$(COMPACT_DESIGN): design.json $(A1_STAMP)
+$(COMPACT_DESIGN): design.json $(COMPACT_STAMP)
 	mkdir -p $(@D)
 	jq --arg config $(COMPACT_FLOW_CONFIG) '$(COMPACT_DESIGN_EDIT)' design.json > $@
 
@@ -95,13 +120,13 @@ compact-early: compact-place $(COMPACT_DESIGN)
 # off both and scan_en held low
 compact-equiv: $(COMPACT_NETLIST)
 	$(call eqcheck_job,$(realpath $(COMPACT_SYNTH_DIR))/eqcheck/routed,tools/eqcheck/placed.yaml,\
-	  $(abspath $(COMPACT_ROUTED_NETLIST)),scan_out,$(A1_RTL),$(COMPACT_SYNTH_DIR))
+	  $(abspath $(COMPACT_ROUTED_NETLIST)),scan_out,$(COMPACT_RTL),$(COMPACT_SYNTH_DIR))
 
 compact-equiv-placed: compact-place
 	$(MAKE) --no-print-directory $(COMPACT_DIR)/scan/maizuru_dsp.placed.v SCAN_DIR=$(COMPACT_DIR)/scan \
 	  SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb
 	$(call eqcheck_job,$(realpath $(COMPACT_SYNTH_DIR))/eqcheck/placed,tools/eqcheck/placed.yaml,\
-	  $(abspath $(COMPACT_DIR)/scan/maizuru_dsp.placed.v),scan_out,$(A1_RTL),$(COMPACT_SYNTH_DIR))
+	  $(abspath $(COMPACT_DIR)/scan/maizuru_dsp.placed.v),scan_out,$(COMPACT_RTL),$(COMPACT_SYNTH_DIR))
 
 compact-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_ROUTED_NETLIST) SCAN_DIR=build/scan/compact
