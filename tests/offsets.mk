@@ -41,22 +41,39 @@ $(OFFSETS_DIR)/%/obj/bench: $(OFFSETS_CASES)/%.patch $(A1_STAMP) $(A1_BENCH_FILE
 	  || { cat $(OFFSETS_DIR)/$*/patch.log; exit 1; }
 	$(call offsets_build,$(OFFSETS_DIR)/$*,$(patsubst $(A1_DIR)/%,$(OFFSETS_DIR)/$*/%,$(A1_RTL)))
 
-# the control run on the patched RTL at every period; the table lists counts, pace and positions
-offset-sweep: $(OFFSETS_DIR)/a1/obj/bench
-	@mkdir -p $(OFFSETS_DIR)/sweep
+# $(1) bench, $(2) folder of the logs, $(3) table, $(4) options of the table
+define offsets_sweep
+	@mkdir -p $(2)
 	@passed=0; failed=0; \
 	for period in $(OFFSETS_PERIODS); do \
-	  log=$(OFFSETS_DIR)/sweep/$$period.log; \
-	  $(OFFSETS_DIR)/a1/obj/bench $(OFFSETS_RUN) +period_ns=$$period < /dev/null > $$log 2>&1; \
+	  log=$(2)/$$period.log; \
+	  $(1) $(OFFSETS_RUN) +period_ns=$$period < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  if $(OFFSETS_PASSED); then passed=$$((passed + 1)); echo "pass  $$period ns"; \
 	  else failed=$$((failed + 1)); echo "FAIL  $$period ns (exit $$status, $$log)"; \
 	    grep -m 4 '^ERROR\|%Error' $$log | sed 's/^/        /'; fi; \
 	done; \
-	python3 tests/offset_table.py $(addprefix $(OFFSETS_DIR)/sweep/,$(addsuffix .log,$(OFFSETS_PERIODS))) \
-	  > $(OFFSETS_DIR)/sweep.rst || failed=$$((failed + 1)); \
+	rm -f $(3); \
+	python3 tests/offset_table.py $(4) $(addprefix $(2)/,$(addsuffix .log,$(OFFSETS_PERIODS))) > $(3).new \
+	  && mv $(3).new $(3) || { rm -f $(3).new; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+endef
+
+# the control run on the patched RTL at every period; the table lists counts, pace and positions
+offset-sweep: $(OFFSETS_DIR)/a1/obj/bench
+	$(call offsets_sweep,$(OFFSETS_DIR)/a1/obj/bench,$(OFFSETS_DIR)/sweep,$(OFFSETS_DIR)/sweep.rst)
+
+# the same sweep on the compact derivative's RTL, whose table is kept in runs/
+.PHONY: compact-offset-sweep
+.NOTPARALLEL: compact-offset-sweep
+
+$(OFFSETS_DIR)/compact/obj/bench: $(COMPACT_STAMP) $(A1_BENCH_FILES)
+	$(call offsets_build,$(OFFSETS_DIR)/compact,$(COMPACT_RTL))
+
+compact-offset-sweep: $(OFFSETS_DIR)/compact/obj/bench
+	$(call offsets_sweep,$(OFFSETS_DIR)/compact/obj/bench,$(OFFSETS_DIR)/compact/sweep,runs/compact_offset_sweep.rst,\
+	  --target compact-offset-sweep --rtl "the compact derivative's RTL")
 
 # Each line of runs.txt names a build folder and plusargs, then after a bar the error that the run must
 # report; CROSSINGS stands for the crossing cycles written by the run at 10.0 ns. A case holds only when
