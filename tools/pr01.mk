@@ -1,0 +1,69 @@
+# the macro ports' clock gates of the compact derivative (review item PR-01): the two memories with stricter
+# SRAM models, in which a port 1 read of a word whose port 0 write no later port 0 edge has ended is an error
+
+PDK_ROOT ?= /opt/pdk
+
+PR01_DIR := build/compact/pr01
+PR01_SEEDS := 1 2 3 4
+PR01_UNITS := clock_gate.sv sram_512x32.sv sram_1024x8.sv instruction_memory.sv data_memory.sv
+PR01_MODELS := $(sort $(wildcard tests/sram_strict/*.v)) \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+PR01_BENCH := tests/pr01/pr01_tb.sv
+PR01_CASE := tests/cases/pr01/select_only.patch
+PR01_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 --top tb
+
+.PHONY: compact-pr01 compact-pr01-cases
+.NOTPARALLEL: compact-pr01 compact-pr01-cases
+
+# $(1) folder, $(2) RTL folder
+define pr01_files
+	mkdir -p $(1)
+	printf '%s\n' $(addprefix $(2)/,$(PR01_UNITS)) $(PR01_MODELS) $(PR01_BENCH) > $(1)/files.f
+endef
+
+# $(1) folder; runs one seed, leaving the exit status in status and the log in log
+define pr01_run
+	log=$(1)/seed_$$seed.log; \
+	$(PR01_SIM) -f $(1)/files.f --seed $$seed +seed=$$seed < /dev/null > $$log 2>&1; \
+	status=$$?
+endef
+
+# the log ends in PR01 PASS and holds no error
+PR01_PASSED = [ $$status -eq 0 ] && [ "$$(grep '^PR01 ' $$log | tail -1)" = "PR01 PASS" ] && ! grep -q '^ERROR' $$log
+
+# every seed passes on the patched RTL
+compact-pr01: $(COMPACT_STAMP)
+	$(call pr01_files,$(PR01_DIR)/patched,$(COMPACT_DIR)/rtl)
+	@passed=0; failed=0; \
+	for seed in $(PR01_SEEDS); do \
+	  $(call pr01_run,$(PR01_DIR)/patched); \
+	  if $(PR01_PASSED); then passed=$$((passed + 1)); echo "pass  $$(grep '^seed ' $$log)"; \
+	  else failed=$$((failed + 1)); echo "FAIL  seed $$seed (exit $$status, $$log)"; \
+	    grep -m 4 '^ERROR' $$log | sed 's/^/        /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+# A copy whose port clocks are enabled by the selects alone must fail every seed, with collisions flagged in
+# both memories, so that a failure for another reason (a build error, say) does not count.
+compact-pr01-cases: $(COMPACT_STAMP) $(PR01_CASE)
+	rm -rf $(PR01_DIR)/select_only && mkdir -p $(PR01_DIR)/select_only
+	cp -r $(COMPACT_DIR)/rtl $(PR01_DIR)/select_only/rtl
+	patch -p1 -F0 --batch --no-backup-if-mismatch -d $(PR01_DIR)/select_only < $(PR01_CASE) \
+	  > $(PR01_DIR)/select_only/patch.log 2>&1 || { cat $(PR01_DIR)/select_only/patch.log; exit 1; }
+	$(call pr01_files,$(PR01_DIR)/select_only,$(PR01_DIR)/select_only/rtl)
+	@held=0; missed=0; \
+	for seed in $(PR01_SEEDS); do \
+	  $(call pr01_run,$(PR01_DIR)/select_only); \
+	  if $(PR01_PASSED); then \
+	    missed=$$((missed + 1)); echo "MISSED  seed $$seed: the select-only copy passed ($$log)"; \
+	  elif ! grep -q '^ERROR.*u_data_memory\.u_lane.*still in progress' $$log \
+	    || ! grep -q '^ERROR.*u_instruction_memory\.u_slot.*still in progress' $$log; then \
+	    missed=$$((missed + 1)); echo "MISSED  seed $$seed: failed without a collision in each memory ($$log)"; \
+	  else \
+	    held=$$((held + 1)); echo "failed as it must  $$(grep '^seed ' $$log)"; \
+	  fi; \
+	done; \
+	echo "$$held cases failed as they must, $$missed did not"; \
+	test $$missed -eq 0 && test $$held -gt 0
