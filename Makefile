@@ -166,3 +166,28 @@ signoff-compact-clocks: compact-clock-report
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# power of A0 and the compact derivative by macro port, clock network, register bank and unit, from their
+# sign-off runs
+POWER_CASE_DIR := build/power_breakdown
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	checks/power_breakdown.py build/signoff/maizuru_dsp
+	checks/power_breakdown.py build/signoff/maizuru_dsp_compact
+
+# the breakdown must pass on a small generated run, and fail on copies of it with instances.tsv cut short,
+# with one row dropped and with power_mw 0.5 mW off
+power-breakdown-cases:
+	rm -rf $(POWER_CASE_DIR)
+	python3 tests/cases/power_breakdown/make_runs.py $(POWER_CASE_DIR)
+	checks/power_breakdown.py $(POWER_CASE_DIR)/build/signoff/whole > $(POWER_CASE_DIR)/whole.log
+	checks/power_breakdown.py $(POWER_CASE_DIR)/build/signoff/cut > $(POWER_CASE_DIR)/cut.log 2>&1; test $$? -eq 1
+	grep 'instances.tsv: the last line has no line end' $(POWER_CASE_DIR)/cut.log
+	checks/power_breakdown.py $(POWER_CASE_DIR)/build/signoff/dropped > $(POWER_CASE_DIR)/dropped.log 2>&1; \
+	  test $$? -eq 1
+	grep 'of the netlist has no row in instances.tsv' $(POWER_CASE_DIR)/dropped.log
+	checks/power_breakdown.py $(POWER_CASE_DIR)/build/signoff/offset > $(POWER_CASE_DIR)/offset.log 2>&1; \
+	  test $$? -eq 1
+	grep 'power_mw is .* more than 0.1 mW' $(POWER_CASE_DIR)/offset.log
