@@ -553,9 +553,10 @@ them against the met2 and met4 tracks over the gaps, less the global router's ad
 The nets across the data row are the inbound write data, messages, thread control, status and the A1
 flags between the stream band and the core. Those across the instruction row are mostly the instruction
 write bus to the write pipeline in the north band. Both rows stay well under their tracks. The first global
-route exceeded the adjusted capacity by 386 tracks on 345 gcell edges (A0 625), every one with free tracks
-left. Of these, 285 lie in the middle band around the register file, 60 at the data row and none at the
-instruction row, and detailed routing finished without a violation (runs/compact_derivative.rst).
+route exceeded the adjusted capacity by 386 tracks on 374 gcell edges (A0 625 tracks on 478), every one with free tracks
+left. The congestion report marks 345 overflowing gcells, 285 in the middle band around the register
+file, 60 at the data row and none at the instruction row, and detailed routing finished without a
+violation (runs/compact_derivative.rst).
 
 Gaps narrower than 60 um carry routes only. A row piece in such a gap would be 13.9 um wide between two
 macros and 23.9 um at a row end, too short for taps and spares, and it would need both supplies from a met4

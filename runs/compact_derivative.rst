@@ -55,14 +55,14 @@ First global route
 
 The clock trees and global route of compact-place-2 (compact-grt-1) left +1.58 ns of setup at the slow
 corner on the sign-off extraction rules, with hold repaired to the flow's 0.15 ns margin. The global
-router ended 386 tracks over its adjusted capacity on 345 gcell edges, against 625 in A0, and every edge
+router ended 386 tracks over its adjusted capacity on 374 gcell edges, against 625 tracks on 478 edges in A0, and every edge
 still had free tracks::
 
    [INFO GRT-9010] 374 gcell edges exceed the adjusted capacity by 386 tracks; all have free tracks.
    [INFO GRT-9011] Tightest area (979.8, 690.0) (1007.4, 717.6) um: 108% of what detailed routing can fill; 0.6% of the die is above 100%.
 
-The congestion map puts 285 of those edges in the middle band around the register file (the tightest
-area lies there), 60 at the data row and none at the instruction row. Since no edge was short of tracks
+The congestion report marks 345 overflowing gcells, 285 of them in the middle band around the register
+file (the tightest area lies there), 60 at the data row and none at the instruction row. Since no edge was short of tracks
 and timing was met, detailed routing went ahead. It finished with no violation, and the whole layout
 from floorplan to GDS takes about three minutes on eight threads.
 
