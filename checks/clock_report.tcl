@@ -77,6 +77,11 @@ foreach clock [all_clocks] {
     set nets [lassign $nets net branch]
     set driver [$net getFirstOutput]
     set driver_kind [expr {$driver eq "NULL" ? "port" : ([is_repeater [$driver getInst]] ? "tree" : "gate")}]
+    # a gate beside a macro clock pin that it alone drives is the planned end of that branch
+    set inputs [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$driver_kind eq "gate" && $inputs == 1} {
+      set driver_kind "own gate"
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -98,7 +103,7 @@ foreach clock [all_clocks] {
       }
     }
   }
-  set untreed [lmap sink $sinks {expr {[lindex $sink 2] eq "tree" ? [continue] : [lindex $sink 0]}}]
+  set untreed [lmap sink $sinks {expr {[lindex $sink 2] eq "tree" || ([lindex $sink 1] eq "macro" && [lindex $sink 2] eq "own gate") ? [continue] : [lindex $sink 0]}}]
   if {[llength $untreed] > 0} {
     lappend failures "$name: [llength $untreed] of [llength $sinks] sinks hang on a port or clock gate without a tree, such as [lindex $untreed 0]"
   }

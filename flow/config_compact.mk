@@ -38,3 +38,21 @@ export SPARES_CHANNEL_GATES = nand2_1 nor2_1 inv_1 buf_2 o21ai_1 a22oi_1 mux2_1 
 # to slot 0's write-port clock pin lies 528 um away. Such a pin gets a copy of its leaf's driver instead
 # of that long wire on the leaf, which pushed the leaf's slew past the limit.
 export MACRO_CLOCK_SIBLING_DISTANCE = 300
+
+# Each macro port's clock gate is fixed beside its clock pin before global placement
+# (flow/clock_gates.tcl), and the FIFO entries' and the register file's gates start their trees at the
+# centre of their flops (flow/cts.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
+export CLOCK_GATES_AT_CENTRE = 1
+
+# Where clock gates share the tree, the tree builder keeps to the buffer family and balanced short branches
+# with buf_1 and buf_2 cells, which the routed wires slowed until the core_clk flops spread over 0.38 ns
+# at the slow corner. The level's trees are built from buf_4 upward.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -buf_list "sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16"
+
+# placement
+# Cells fill only a quarter of the free area, so at A0's density of 0.5 global placement left them at
+# about 48% over the west 1,600 um of the middle band and its east end empty. At 0.40 they spread east and
+# the first global route's overflow falls; at 0.35 they spread into the north band too, and the instruction
+# row's narrow gaps overflow.
+export PLACE_DENSITY = 0.45

@@ -157,13 +157,20 @@ foreach entry $::macro_clock_pins {
 
 set candidates 4
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name root_name
+  lassign $entry inst_name pin_name root_name macro_name macro_pin
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   lassign [centre $iterm] pin_x pin_y
 
+  # a gated pin is judged at the macro, behind its gate
+  set gated [expr {$macro_name ne ""}]
+  if {!$gated} {
+    set macro_name $inst_name
+    set macro_pin $pin_name
+  }
+
   set target {}
-  foreach partner [port_partners $inst [string index $pin_name end]] {
+  foreach partner [port_partners [$block findInst $macro_name] [string index $macro_pin end]] {
     set arrival [clock_arrival $partner/CLK $root_name slow]
     if {$arrival ne ""} {
       lappend target $arrival
@@ -176,12 +183,27 @@ foreach entry $::macro_clock_pins {
     lassign $record net place
     lappend nearest [list [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}] $net]
   }
+  set nearest [lrange [lsort -integer -index 0 $nearest] 0 $candidates-1]
+
+  # A gate delays its pin by about a leaf buffer, so the nets that feed the nearest leaves' drivers are
+  # candidates too.
+  if {$gated} {
+    foreach candidate $nearest {
+      set driver [[lindex $candidate 1] getFirstOutput]
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] ne $root_name} {
+          lassign [centre [[[$input getNet] getFirstOutput] getInst]] x y
+          lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$input getNet]]
+        }
+      }
+    }
+  }
   set best {}
-  foreach candidate [lrange [lsort -integer -index 0 $nearest] 0 $candidates-1] {
+  foreach candidate $nearest {
     lassign $candidate distance net
     $iterm connect $net
     estimate_parasitics -placement
-    set arrival [clock_arrival $inst_name/$pin_name $root_name slow]
+    set arrival [clock_arrival $macro_name/$macro_pin $root_name slow]
     set error [expr {$target eq "" ? $distance : abs($arrival - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $distance $arrival]
@@ -205,7 +227,7 @@ foreach entry $::macro_clock_pins {
     [$sibling getFirstOutput] connect $net
     $iterm connect $net
     estimate_parasitics -placement
-    set arrival [clock_arrival $inst_name/$pin_name $root_name slow]
+    set arrival [clock_arrival $macro_name/$macro_pin $root_name slow]
   } else {
     $iterm connect $net
   }
