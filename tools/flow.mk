@@ -94,7 +94,9 @@ FLOORPLAN_PLAN_SETTINGS ?=
 PLACE_PLAN_SETTINGS ?=
 PLACE_RESULTS := 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
   3_5_place_dp.odb 3_place.odb 3_place.sdc
-PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl
+# a flow configuration with a placement plan of its own names its scripts in PLACE_PLAN_FILES
+PLACE_PLAN_FILES ?=
+PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl $(PLACE_PLAN_FILES)
 PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL \
   PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN $(PLACE_PLAN_SETTINGS)
 CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
