@@ -68,11 +68,13 @@ ci-placed-check: pnr-check pnr-check-cases
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_PLACED_DEF)
 	$(MAKE) --no-print-directory spare-map-cases SPARE_DEF=$(LAYOUT_PLACED_DEF)
 
-ci-own-cases: scan-cases xcheck-rtl xcheck-cases
+ci-own-cases: scan-cases xcheck-rtl xcheck-cases power-breakdown-cases
 
-# the compact derivative through placement: the placed check and its bad cases, the spare report, the
-# early sign-off and the equivalence of the placed netlist with its chains
-ci-compact: compact-place compact-check-cases compact-placed-spares compact-early compact-equiv-placed
+# the compact derivative with its power patch through placement: the placed check and its bad cases, the
+# spare report, the early sign-off and the equivalence of the placed netlist with its chains, and the
+# macro ports' gates against the stricter SRAM models
+ci-compact: compact-place compact-check-cases compact-placed-spares compact-early compact-equiv-placed compact-pr01 \
+  compact-pr01-cases
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
@@ -81,7 +83,7 @@ SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck si
   signoff-g100-layout signoff-g100-run signoff-g100-equiv signoff-g100-scan-shift signoff-g100-xcheck \
   signoff-g100-spares signoff-g100-clocks \
   signoff-compact-layout signoff-compact-run signoff-compact-equiv signoff-compact-scan-shift \
-  signoff-compact-xcheck signoff-compact-spares signoff-compact-clocks
+  signoff-compact-xcheck signoff-compact-spares signoff-compact-clocks signoff-compact-power
 ROUTED_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_A1_CONFIG := signoff/maizuru_dsp_a1.toml
 
@@ -161,6 +163,9 @@ signoff-compact-xcheck: compact-xcheck
 signoff-compact-spares: compact-spares
 
 signoff-compact-clocks: compact-clock-report
+
+# power by class of A0 and the derivative, from their sign-off runs
+signoff-compact-power: power-breakdown
 
 # a release: the whole sign-off of every level with the release bars
 .PHONY: release
