@@ -1,6 +1,6 @@
 diff -ru a/rtl/async_fifo.sv b/rtl/async_fifo.sv
 --- a/rtl/async_fifo.sv	2026-12-21 04:04:10.632876568 +0000
-+++ b/rtl/async_fifo.sv	2026-12-21 04:04:13.464159477 +0000
++++ b/rtl/async_fifo.sv	2026-12-21 05:12:52.348937147 +0000
 @@ -6,6 +6,7 @@
    input  logic wr_rst,
    input  logic wr_push,
@@ -9,6 +9,15 @@ diff -ru a/rtl/async_fifo.sv b/rtl/async_fifo.sv
    output logic [$clog2(DEPTH):0] wr_level,
  
    input  logic rd_clk,
+@@ -22,7 +23,7 @@
+   logic [AW:0] wr_ptr_next;
+   logic [AW:0] rd_ptr_gray_sync;
+   logic [AW:0] rd_ptr_seen;
+-  logic [WIDTH-1:0] storage_q [DEPTH];
++  logic [DEPTH-1:0][WIDTH-1:0] storage_q;
+   logic [AW:0] rd_ptr_q;
+   logic [AW:0] rd_ptr_gray_q;
+   logic [AW:0] rd_ptr_next;
 @@ -41,9 +42,23 @@
      end
    end
