@@ -5,6 +5,8 @@ module tb;
   localparam real PERIOD_NS = 12.0;
   localparam int RANDOM_CYCLES = 3000;
   localparam int WORDS_USED = 8;
+  localparam logic [9:0] SPARE_WORD = 10'd1023;
+  localparam logic [8:0] SPARE_PACKET = 9'd511;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -122,6 +124,28 @@ module tb;
          + u_instruction_memory.u_slot2.u_macro.collisions;
   endfunction
 
+  task automatic report_macro(input string label, input string name, input int reads, input int writes);
+    $display("%s %s read-after-write %0d write-after-read %0d", label, name, reads, writes);
+  endtask
+
+  // flags of each macro, by the port whose access came second
+  task automatic report_flags(input string label);
+    report_macro(label, "u_data_memory.u_lane0", u_data_memory.u_lane0.u_macro.read_collisions,
+                 u_data_memory.u_lane0.u_macro.write_collisions);
+    report_macro(label, "u_data_memory.u_lane1", u_data_memory.u_lane1.u_macro.read_collisions,
+                 u_data_memory.u_lane1.u_macro.write_collisions);
+    report_macro(label, "u_data_memory.u_lane2", u_data_memory.u_lane2.u_macro.read_collisions,
+                 u_data_memory.u_lane2.u_macro.write_collisions);
+    report_macro(label, "u_data_memory.u_lane3", u_data_memory.u_lane3.u_macro.read_collisions,
+                 u_data_memory.u_lane3.u_macro.write_collisions);
+    report_macro(label, "u_instruction_memory.u_slot0", u_instruction_memory.u_slot0.u_macro.read_collisions,
+                 u_instruction_memory.u_slot0.u_macro.write_collisions);
+    report_macro(label, "u_instruction_memory.u_slot1", u_instruction_memory.u_slot1.u_macro.read_collisions,
+                 u_instruction_memory.u_slot1.u_macro.write_collisions);
+    report_macro(label, "u_instruction_memory.u_slot2", u_instruction_memory.u_slot2.u_macro.read_collisions,
+                 u_instruction_memory.u_slot2.u_macro.write_collisions);
+  endtask
+
   function automatic void compare_word(string what, expected_word_t expected, logic [31:0] actual);
     for (int lane = 0; lane < 4; lane++) begin
       if (!expected.known[lane]) continue;
@@ -238,6 +262,12 @@ module tb;
     in_wdata = data;
   endtask
 
+  task automatic load(input logic [9:0] word);
+    ls_request = 1'b1;
+    ls_write = 1'b0;
+    ls_word = word;
+  endtask
+
   task automatic read(input logic [9:0] word);
     rd_valid = 1'b1;
     rd_word = word;
@@ -259,14 +289,33 @@ module tb;
     repeat (count) cycle();
   endtask
 
+  // Every port's last access before a phase goes to a spare word, so that a port left open by a fault can
+  // only collide within the phase that left it open.
   task automatic begin_phase(input string name);
     cycles(3);
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_write(2'(slot), SPARE_PACKET, 32'h0);
+      if (slot == 0) begin
+        fetch(SPARE_PACKET - 9'd1);
+        load(SPARE_WORD);
+        read(SPARE_WORD - 10'd1);
+      end
+      cycle();
+      idle();
+    end
+    cycles(2);
     phase = name;
   endtask
 
   task automatic end_phase(input int flags_before);
     cycles(3);
     $display("PHASE %s: %0d collisions flagged", phase, collisions() - flags_before);
+  endtask
+
+  // a phase without a write, which no fault of the port clocks may turn into a collision
+  task automatic end_reads_only_phase(input int flags_before);
+    cycles(3);
+    $display("READS ONLY %s: %0d collisions flagged", phase, collisions() - flags_before);
   endtask
 
   // store, then a port 1 read of the word after a number of idle port 0 edges
@@ -301,6 +350,62 @@ module tb;
     end_phase(flags);
   endtask
 
+  // port 1 read, then a write of the word after a number of idle port 1 edges
+  task automatic read_then_store(input string name, input logic [9:0] word, input logic [31:0] data,
+                                 input logic [3:0] lanes, input int gap);
+    int flags = collisions();
+    begin_phase(name);
+    read(word);
+    cycle();
+    idle();
+    cycles(gap - 1);
+    store(word, data, lanes);
+    cycle();
+    idle();
+    end_phase(flags);
+  endtask
+
+  task automatic read_then_inbound(input string name, input logic [9:0] word, input logic [31:0] data,
+                                   input int gap);
+    int flags = collisions();
+    begin_phase(name);
+    read(word);
+    cycle();
+    idle();
+    cycles(gap - 1);
+    inbound(word, data);
+    cycle();
+    idle();
+    end_phase(flags);
+  endtask
+
+  // port 0 left in a load, then a port 1 read of the word, and the other way round
+  task automatic load_then_read(input string name, input logic [9:0] word, input int gap);
+    int flags = collisions();
+    begin_phase(name);
+    load(word);
+    cycle();
+    idle();
+    cycles(gap - 1);
+    read(word);
+    cycle();
+    idle();
+    end_reads_only_phase(flags);
+  endtask
+
+  task automatic read_then_load(input string name, input logic [9:0] word, input int gap);
+    int flags = collisions();
+    begin_phase(name);
+    read(word);
+    cycle();
+    idle();
+    cycles(gap - 1);
+    load(word);
+    cycle();
+    idle();
+    end_reads_only_phase(flags);
+  endtask
+
   // slot write, then a fetch of the packet a number of edges after the macro's write edge
   task automatic write_then_fetch(input string name, input logic [1:0] slot, input logic [8:0] packet,
                                   input logic [31:0] word, input int gap);
@@ -316,6 +421,28 @@ module tb;
     end_phase(flags);
   endtask
 
+  // fetch, then a slot write of the packet that reaches the macro a number of edges after the fetch edge
+  task automatic fetch_then_write(input string name, input logic [1:0] slot, input logic [8:0] packet,
+                                  input logic [31:0] word, input int gap);
+    int flags = collisions();
+    begin_phase(name);
+    fetch(packet);
+    if (gap == 1) slot_write(slot, packet, word);
+    cycle();
+    idle();
+    if (gap > 1) begin
+      cycles(gap - 2);
+      slot_write(slot, packet, word);
+      cycle();
+      idle();
+    end
+    end_phase(flags);
+  endtask
+
+  function automatic string edges(input int gap);
+    return $sformatf("%0d %s", gap, gap == 1 ? "edge" : "edges");
+  endfunction
+
   task automatic random_cycles(input int count);
     int flags = collisions();
     begin_phase("random");
@@ -323,11 +450,7 @@ module tb;
       idle();
       if ($urandom_range(99) < 40) begin
         if ($urandom_range(1) == 1) store(10'($urandom_range(3)), $urandom, 4'($urandom_range(15, 1)));
-        else begin
-          ls_request = 1'b1;
-          ls_write = 1'b0;
-          ls_word = 10'($urandom_range(3));
-        end
+        else load(10'($urandom_range(3)));
       end
       if ($urandom_range(99) < 30) inbound(10'($urandom_range(3)), $urandom);
       if ($urandom_range(99) < 40) read(10'($urandom_range(3)));
@@ -366,17 +489,39 @@ module tb;
     idle();
     cycles(3);
 
+    // data memory, port 0 access first
     store_then_read("store, read 1 edge later", 10'd5, 32'h1111_2222, 4'hf, 1);
     store_then_read("store, read 2 edges later", 10'd5, 32'h3333_4444, 4'hf, 2);
     store_then_read("two-lane store, read 1 edge later", 10'd6, 32'hab00_cd00, 4'b1010, 1);
     store_then_read("store and read at one edge", 10'd7, 32'h5555_6666, 4'hf, 0);
     inbound_then_read("inbound write, read 1 edge later", 10'd4, 32'h7777_8888, 1);
     inbound_then_read("inbound write, read 2 edges later", 10'd4, 32'h9999_aaaa, 2);
+    load_then_read("load, read 1 edge later", 10'd2, 1);
+
+    // data memory, port 1 access first
+    read_then_store("read, store 1 edge later", 10'd5, 32'h1212_3434, 4'hf, 1);
+    read_then_store("read, store 2 edges later", 10'd5, 32'h5656_7878, 4'hf, 2);
+    read_then_store("read, two-lane store 1 edge later", 10'd6, 32'h00ef_00cd, 4'b0101, 1);
+    read_then_inbound("read, inbound write 1 edge later", 10'd4, 32'h9a9a_bcbc, 1);
+    read_then_inbound("read, inbound write 2 edges later", 10'd4, 32'hdede_f0f0, 2);
+    read_then_load("read, load 1 edge later", 10'd2, 1);
+
+    // instruction memory, slot write first
     write_then_fetch("slot write and fetch at one edge", 2'd0, 9'd3, 32'h0bad_f00d, 0);
-    write_then_fetch("slot write, fetch 1 edge later", 2'd0, 9'd3, 32'h1234_5678, 1);
-    write_then_fetch("slot write, fetch 2 edges later", 2'd1, 9'd3, 32'h9abc_def0, 2);
-    write_then_fetch("slot 2 write, fetch 1 edge later", 2'd2, 9'd6, 32'h0f1e_2d3c, 1);
+    for (int slot = 0; slot < 3; slot++)
+      for (int gap = 1; gap <= 2; gap++)
+        write_then_fetch($sformatf("slot %0d write, fetch %s later", slot, edges(gap)), 2'(slot), 9'd3,
+                         {8'h10 + 8'(slot), 8'(gap), 16'h1234}, gap);
+
+    // instruction memory, fetch first
+    for (int slot = 0; slot < 3; slot++)
+      for (int gap = 1; gap <= 2; gap++)
+        fetch_then_write($sformatf("fetch, slot %0d write %s later", slot, edges(gap)), 2'(slot), 9'd6,
+                         {8'h20 + 8'(slot), 8'(gap), 16'h5678}, gap);
+
+    report_flags("DIRECTED");
     random_cycles(RANDOM_CYCLES);
+    report_flags("TOTAL");
 
     $display("seed %0d: %0d checks, %0d mismatches, %0d collisions flagged", seed, checks, mismatches,
              collisions());

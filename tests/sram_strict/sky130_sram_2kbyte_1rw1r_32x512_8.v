@@ -22,11 +22,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   parameter real HOLD_DELAY = 1.0;
 
   reg [31:0] mem [0:511];
+  integer read_collisions = 0;
+  integer write_collisions = 0;
   integer collisions = 0;
   integer lane;
 
-  // port 0 as registered at its last edge
-  reg csb0_reg;
+  // port 0 as registered at its last edge, deselected before the first
+  reg csb0_reg = 1'b1;
   reg web0_reg;
   reg [3:0] wmask0_reg;
   reg [8:0] addr0_reg;
@@ -34,23 +36,32 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   realtime port0_edge = -1.0;
 
   // the write in force before that edge
-  reg earlier_write;
-  reg [8:0] earlier_address;
-  realtime earlier_edge = -1.0;
+  reg earlier_write = 1'b0;
+  reg [8:0] earlier_write_address;
+  realtime earlier_write_edge = -1.0;
 
-  reg csb1_reg;
+  // port 1 as registered at its last edge, deselected before the first
+  reg csb1_reg = 1'b1;
   reg [8:0] addr1_reg;
   realtime port1_edge = -1.0;
+
+  // the read in force before that edge
+  reg earlier_read = 1'b0;
+  reg [8:0] earlier_read_address;
+  realtime earlier_read_edge = -1.0;
 
   reg write_open;
   reg [8:0] write_address;
   realtime write_edge;
+  reg read_open;
+  reg [8:0] read_address;
+  realtime read_edge;
 
   // inputs are taken at the rising edge, which also ends the access before it
   always @(posedge clk0) begin
     earlier_write <= csb0_reg === 1'b0 && web0_reg === 1'b0;
-    earlier_address <= addr0_reg;
-    earlier_edge <= port0_edge;
+    earlier_write_address <= addr0_reg;
+    earlier_write_edge <= port0_edge;
     csb0_reg <= csb0;
     web0_reg <= web0;
     wmask0_reg <= wmask0;
@@ -61,14 +72,37 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   always @(posedge clk1) begin
+    earlier_read <= csb1_reg === 1'b0;
+    earlier_read_address <= addr1_reg;
+    earlier_read_edge <= port1_edge;
     csb1_reg <= csb1;
     addr1_reg <= addr1;
     port1_edge <= $realtime;
     dout1 <= #(HOLD_DELAY) 32'bx;
   end
 
+  // The write is judged against the port 1 read in force at its own edge. A read registered at an earlier
+  // edge and not yet ended by a port 1 edge is a collision, and the output of that read goes unknown.
+  // A read registered at the same edge is left to the port 1 side below.
   always @(negedge clk0) begin
+    if (port1_edge <= port0_edge) begin
+      read_open = csb1_reg === 1'b0;
+      read_address = addr1_reg;
+      read_edge = port1_edge;
+    end else begin
+      read_open = earlier_read;
+      read_address = earlier_read_address;
+      read_edge = earlier_read_edge;
+    end
+
     if (csb0_reg === 1'b0 && web0_reg === 1'b0) begin
+      if (read_open && read_address == addr0_reg && read_edge < port0_edge) begin
+        write_collisions = write_collisions + 1;
+        collisions = collisions + 1;
+        $error("%m: write-after-read, port 0 write of word %0d at %0.1f ns meets the port 1 read registered at %0.1f ns, still in progress",
+               addr0_reg, port0_edge, read_edge);
+        dout1 <= #(READ_DELAY) 32'bx;
+      end
       for (lane = 0; lane < 4; lane = lane + 1)
         if (wmask0_reg[lane] === 1'b1)
           mem[addr0_reg][8*lane +: 8] <= din0_reg[8*lane +: 8];
@@ -87,14 +121,15 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       write_edge = port0_edge;
     end else begin
       write_open = earlier_write;
-      write_address = earlier_address;
-      write_edge = earlier_edge;
+      write_address = earlier_write_address;
+      write_edge = earlier_write_edge;
     end
 
     if (csb1_reg === 1'b0) begin
       if (write_open && write_address == addr1_reg && write_edge < port1_edge) begin
+        read_collisions = read_collisions + 1;
         collisions = collisions + 1;
-        $error("%m: port 1 read of word %0d at %0.1f ns meets the port 0 write registered at %0.1f ns, still in progress",
+        $error("%m: read-after-write, port 1 read of word %0d at %0.1f ns meets the port 0 write registered at %0.1f ns, still in progress",
                addr1_reg, port1_edge, write_edge);
         dout1 <= #(READ_DELAY) 32'bx;
       end else if (write_open && write_address == addr1_reg && write_edge == port1_edge)
