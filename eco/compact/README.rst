@@ -23,8 +23,9 @@ Change
    * - ``async_fifo``
      - Each storage entry has a ``clock_gate`` on the write clock, enabled by the write of that entry
        (``wr_push`` with the write pointer on the entry). The entry's flops take ``wr_data`` at every
-       edge of their gated clock, so they lose their hold multiplexers. The test enable is the new input
-       ``wr_test_enable``.
+       edge of their gated clock, so they lose their hold multiplexers. The storage becomes a packed array,
+       so that synthesis and the sign-off RTL comparison keep the entries as flops instead of a memory
+       with eight write clocks. The test enable is the new input ``wr_test_enable``.
    * - ``instruction_memory``, ``data_memory``, ``stream_engine``, ``maizuru_dsp``
      - ``scan_en`` is wired to the wrappers and to both FIFOs.
 
@@ -37,8 +38,11 @@ clock stopped right after an access would therefore stay in it. A write would go
 and a read of that word through the other port one or more cycles later would meet the unfinished
 write, which the forwarding paths do not cover, because they only see a write and a read at the same
 edge. With the previous cycle's select in the enable, every access is followed by one edge with the port
-deselected, as in A0, and only then does the clock stop. ``make compact-pr01`` shows the difference with
-a stricter macro model of its own (doc/design_review.rst, PR-01).
+deselected, as in A0, and only then does the clock stop. The same holds for a read left open while the
+other port writes its word. ``make compact-pr01`` runs both memories against stricter macro models of its
+own, which flag either collision, and ``make compact-pr01-cases`` shows it failing on a copy enabled by
+the selects alone and on copies with one port class's previous-select flop tied low (doc/design_review.rst,
+PR-01).
 
 The gate latches its enable while the clock is low, so the enable must be stable by the edge at which
 the macro samples its select. That path is timed by the gate's own setup check. A gate closes once its
