@@ -51,8 +51,6 @@ export CLOCK_GATES_AT_CENTRE = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -buf_list "sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16"
 
 # placement
-# Cells fill only a quarter of the free area, so at A0's density of 0.5 global placement left them at
-# about 48% over the west 1,600 um of the middle band and its east end empty. At 0.40 they spread east and
-# the first global route's overflow falls; at 0.35 they spread into the north band too, and the instruction
-# row's narrow gaps overflow.
-export PLACE_DENSITY = 0.45
+# A0's density of 0.5 stays, although it leaves the east end of the middle band empty: lower densities
+# also spread the stream band's logic, whose nets then overflow the data row's channels, and the first
+# global route and the clock spread varied widely from one layout to the next (runs/compact_power.rst).
