@@ -46,16 +46,16 @@ maizuru_dsp_a1,timed_endpoints,29415
 maizuru_dsp_a1,wire_length_um,2.03971e+06
 maizuru_dsp_compact,bench_ingest_words_per_cycle,1
 maizuru_dsp_compact,bench_macs_per_cycle,2
-maizuru_dsp_compact,cell_area_um2,339881
+maizuru_dsp_compact,cell_area_um2,330700
 maizuru_dsp_compact,core_area_um2,3.18556e+06
 maizuru_dsp_compact,die_area_um2,3.26305e+06
 maizuru_dsp_compact,excepted_endpoints,636
 maizuru_dsp_compact,exceptions,18
-maizuru_dsp_compact,hold_slack_ns,0.121897
+maizuru_dsp_compact,hold_slack_ns,0.124255
 maizuru_dsp_compact,max_delays_ns,12
 maizuru_dsp_compact,period_ns,12
-maizuru_dsp_compact,power_mw,84.7041
-maizuru_dsp_compact,setup_slack_ns,2.09985
-maizuru_dsp_compact,synth_cells,26004
-maizuru_dsp_compact,timed_endpoints,29223
-maizuru_dsp_compact,wire_length_um,2.03219e+06
+maizuru_dsp_compact,power_mw,64.3584
+maizuru_dsp_compact,setup_slack_ns,2.16949
+maizuru_dsp_compact,synth_cells,24768
+maizuru_dsp_compact,timed_endpoints,29383
+maizuru_dsp_compact,wire_length_um,2.0673e+06
