@@ -74,3 +74,12 @@ signoff-a1-7,368e6bd,6,make release on a clean checkout (A1),0.547,0,0.073,,0,34
 g100-signoff-6,368e6bd,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_4.rst
 compact-signoff-4,368e6bd,6,make release on a clean checkout (compact derivative; PASS: 30 passed),2.100,0,0.122,,0,339881,runs/release_1_4.rst
 handoff-5,368e6bd,6,make handoff on the release clone (all four levels),,,,,,,runs/release_1_4.rst
+compact-power-synth-1,f8b8be7,6,synthesis of the derivative with the power patch (its own layout estimate),1.81,0,,,,234465,runs/compact_power.rst
+compact-power-layout-1,f8b8be7,6,gates moved beside their pins at the tree step; density 0.5; default tree cells; working tree (global route; FAIL: 4 router faults and clock spread 0.377 ns),1.48,0,0.15,860,4,,runs/compact_power.rst
+compact-power-signoff-1,f8b8be7,6,power slack clocks electrical and goals on compact-power-layout-1 (64.989 mW),2.028,0,0.110,,,,runs/compact_power.rst
+compact-power-layout-2,f8b8be7,6,density 0.40 and tree from buf_4; working tree (FAIL: data-row overflow; 4 router faults; clock spread 0.271 ns),1.21,0,0.15,1900,4,,runs/compact_power.rst
+compact-power-layout-3,4ee5e77,6,gates fixed beside their pins before global placement; density 0.45 (clock report PASS),1.40,0,0.12,559,0,,runs/compact_power.rst
+compact-power-signoff-2,4ee5e77,6,sign-off on compact-power-layout-3 (FAIL: rtl on the FIFO storage read as a memory; record; 65.314 mW),1.773,0,0.081,,0,332220,runs/compact_power.rst
+compact-power-layout-4,6fa2aa7,6,packed FIFO storage; density 0.45 (FAIL: clock spread 0.418 ns),1.65,0,0.12,1492,0,,runs/compact_power.rst
+compact-power-layout-5,8b7080e,6,density 0.5 with the gates fixed before placement and the tree from buf_4 (clock report PASS),1.83,0,0.12,575,0,,runs/compact_power.rst
+compact-signoff-5,8b7080e,6,recording sign-off on compact-power-layout-5 (PASS: 29 passed; 64.358 mW),2.169,0,0.124,,0,330700,runs/compact_power.rst
