@@ -410,6 +410,63 @@ band heights, IR drop on the shorter straps, the SRAM half-cycle capture and the
 150 south pins in the hub's order over the shorter edge, and the spare grid at 200 um, where A0's group
 contents give about 1.7% and the groups grow to reach about 2%.
 
+Power recovery review
+=====================
+
+The power recovery of the compact derivative, in its first form with each macro port's gate enabled by
+its select alone and a power goal of 70.0 mW, was reviewed with the requirements, the whole plan, the
+RTL, the SRAM models and Liberty views, the workload run and A0's per-instance power report. The cases
+below changed the enables and two figures of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - PR-01
+     - The macro registers its select at the rising edge and reads or writes until its next edge. With a
+       gate enabled by the select alone, the clock stops low after the last access and the port stays in
+       it. After the workload's last store the four lanes go on writing word W, and the read-back of W
+       through port 1 meets that write, which the forwarding does not cover, since it needs a write at the
+       same edge. During a program download, slot 0's port 0 goes on writing packet P while a thread
+       fetches P one or two cycles later. The SRAM models, the bench, the gate-level runs and the
+       equivalence proof all pass, because the model writes at the falling edge and flags a collision only
+       at equal edge times.
+     - serious
+     - Each gate is enabled by its select in this cycle or in the previous one, from one flop a port, so
+       every access is followed by one edge with the select off, as in A0. It costs about 0.5 mW on the
+       workload.
+     - ``make compact-pr01`` with stricter macro models of its own, which flag a read that meets an
+       unfinished write and a write that meets an unfinished read; it passes on the patch. In
+       ``make compact-pr01-cases`` a copy with the selects alone as enables and four copies with one port
+       class's previous-select flop tied low each fail with collisions in the expected memory and direction
+   * - PR-02
+     - The plan put the gate's cost at about 0.3 ns against the macro's select pin. At ss it is 0.5 to
+       0.7 ns (sdlclkp_4 delay 0.23 to 0.30 ns and GATE setup 0.34 to 0.53 ns, less the macro's 0.11 ns
+       setup).
+     - minor
+     - Figure corrected. Every select had more than 3.8 ns of slack, so nothing fails.
+     - gating checks of the sign-off slack check (runs/compact_power.rst)
+   * - PR-03
+     - "Every port is idle while the threads are stopped" is wrong for data port 0, which takes the
+       inbound writes then.
+     - minor
+     - Replaced by the measured select duties of the workload run: instruction write 1.3%, fetch 61.4%,
+       data port 0 76.3% and data read 12.9%.
+     - ``make power-breakdown`` on the sign-off runs (runs/compact_power.rst)
+
+Also found sound: A0's breakdown (macros 26.48 mW, 5,812 flops 10.62 mW, 723 clock cells 9.10 mW,
+combinational 9.02 mW and 30 mW of fixed macro power), the clock energy of 13.81 and 9.39 pJ an edge in
+every select state, the expected savings of about 15.9 mW on the macro ports and 2.8 mW on the FIFO
+entries, the enables' slack at ss, the half-cycle read with a macro clock 0.25 ns late, hold at the macro
+inputs, the setup guard, every use of read data following an access, and every gate closed in either
+reset and held open by scan_en in shift. Two items were left to watch in the layout: the FIFO entries'
+gates need trees of their own, and the inbound entries' hold from s_axis_tdata was 0.133 ns at ff.
+
 Model findings
 ==============
 

@@ -628,6 +628,178 @@ the EX2 accumulator row) leaves +1.94 ns at the slow corner, and the SRAM read t
 +2.55 ns. The budgets are A0's. The routed design leaves +2.100 ns of setup in func mode at the slow
 corner and +0.122 ns of hold at the fast one (compact-signoff-3, runs/compact_derivative.rst).
 
+Power recovery
+==============
+
+The compact derivative is the part for cost-reduced and battery-fed modems, and its goals hold its
+workload power at 68.0 mW or less at tt and its setup slack at +0.6 ns or more in func mode at ss, so
+that a later metal-only change keeps room. Release 1.4 gives 84.7 mW (compact-signoff-4). Of that,
+30 mW is the fixed macro power that the limits add for IR drop, which no design change alters.
+``checks/power_breakdown.py`` splits the rest of the sign-off command's per-instance report
+(runs/compact_power.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4 (mW)
+     - Of which
+   * - macros
+     - 26.49
+     - 26.3 of clock edges, charged whether the port is selected or not
+   * - clock network
+     - 8.67
+     - 600 core_clk and 70 fab_clk tree cells, 6 register-file gates
+   * - sequential
+     - 10.47
+     - 2.83 in the 1,056 FIFO storage flops, whose Q changes in 0.4% and 1.0% of cycles
+   * - combinational
+     - 9.08
+     - 5.42 in repair, buffer and scan cells
+   * - fixed macro power
+     - 30.00
+     -
+
+Macro ports
+-----------
+
+The macros' Liberty charges 13.81 pJ on every edge of a 512x32 port clock and 9.39 pJ on every edge of a
+1024x8 port clock, whatever the select. At 12.0 ns that is 2.301 and 1.565 mW a port. The workload run
+selects the instruction write ports in 1.3% of cycles, the fetch ports in 61.4%, data port 0 in 76.3%
+and the data read ports in 12.9%.
+
+Each port's clock pin is therefore driven by a ``clock_gate`` (sdlclkp_4) in its SRAM wrapper. The
+macro registers its select at the rising edge and reads or writes in the low phase after it, until its
+next edge, so a port whose clock stopped right after an access would stay in it. A write would go on
+driving its word, and a read of that word through the other port one or more cycles later would meet it
+without forwarding, because the forwarding paths only cover a write and a read at the same edge (design
+review PR-01). The gate's enable is therefore the port's select in this cycle or in the previous one, the
+latter from one flop a port. Every access is then followed by one edge with the port deselected, as in
+A0, before the clock stops. A port that is selected in a fraction d of cycles, in runs, then sees about
+d plus one edge a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Enable
+     - Select duty
+     - Expected saving (mW)
+   * - instruction write, 3
+     - ``write_enable || write_enable_q`` (``slot_write`` of its slot)
+     - 1.3%
+     - 6.8
+   * - data read, 4
+     - ``read_enable || read_enable_q`` (``rd_valid``)
+     - 12.9%
+     - 5.0
+   * - fetch, 3
+     - ``read_enable || read_enable_q`` (``fetch_enable``)
+     - 61.4%
+     - 2.7
+   * - data port 0, 4
+     - ``rw_enable || rw_enable_q`` (``lane_enable`` of its lane)
+     - 76.3%
+     - 1.4
+
+The 14 previous-select flops and their gates cost about 0.5 mW. Read data is used only in the cycle after
+an access, so a port clock that stops one edge after the access changes no value that is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader of read data
+     - Enable that limits it to the cycle after an access
+   * - packet register (``id_words``)
+     - ``fm_valid``, the fetch enable of the previous cycle
+   * - load capture (``ls_rdata``), into write-back
+     - ``wb_valid && wb_ls_write``, the load two stages after its EX1 request
+   * - read engine capture (``rd_data``), into the outbound FIFO
+     - ``tag_valid_q[1]``, the read request two cycles earlier
+   * - fetch forwarding (``forward_q``, ``forward_word_q``)
+     - ``forward_hit``, a fetch and a slot write of the same packet at the same edge
+   * - read forwarding (``forward_q``, ``forward_data_q``)
+     - ``rd_valid`` with a lane write of the same word at the same edge
+
+The gate latches its enable while the clock is low, so the enable must be stable at the gate by the
+rising edge at which the macro samples its select. The gate's own setup check times it. At ss the gate
+costs 0.5 to 0.7 ns against the macro's select pin (sdlclkp_4 delay 0.23 to 0.30 ns and GATE setup 0.34
+to 0.53 ns, less the macro's 0.11 ns setup), and every select had more than 3.8 ns of slack in release
+1.4 (data selects 4.58 and 3.81 ns, instruction selects 5.28 and 6.63 ns).
+
+Each gate is fixed at the free row site nearest its macro clock pin before global placement
+(``flow/clock_gates.tcl``), so that the gated net is a short wire that needs no tree. The write ports'
+pins face the routing-only gaps of the instruction row, so their gates stand in the north band, 52 um
+from the pin. Moved there only after placement, these gates left four metal-spacing faults at the
+instruction macros' top-edge data pins in each of four trials, while fixed before global placement they
+let the placer work round them and routing ends clean. The gate's clock input is taken off the tree
+before the tree is built and is joined afterwards, like an ungated macro clock pin in A0, to the net that
+brings the macro pin nearest the mean arrival of the registers of its port. Behind a leaf, the gate's
+delay put the pins about 0.35 ns late at ss, beyond the plan's 0.25 ns, so the nets that feed the
+nearest leaves' drivers are candidates too. A candidate more than 300 um away gets a copy of its driver,
+as in release 1.4. The clock report (``make compact-clock-report``) judges every macro pin against the
+flops' mean within 0.25 ns and accepts a macro pin that its own gate alone drives.
+
+In shift mode ``scan_en`` holds every gate open. A gate closes once its select has been low for a cycle,
+so a port that a reset leaves idle stops its clock one cycle later.
+
+FIFO entries
+------------
+
+The eight entries of each FIFO (65 bits inbound, 67 outbound) were clocked in every cycle of their write
+clock and held by a multiplexer, while an entry is written in 1 to 2% of cycles. Each entry now has a
+``clock_gate`` on its write clock, enabled by ``wr_push`` with the write pointer on that entry, and its
+flops take ``wr_data`` at every gated edge, so they lose their multiplexers (8,600 um2 of the level's
+cells). The storage then costs little more than its leakage and the gated edges, which is about the
+2.8 mW that it took.
+
+A gate cannot drive 65 or 67 flops within the 150 ps slew limit (one sdlclkp_4 would give about 0.5 ns),
+so the tree builder builds a tree under each gate's output, and ``CLOCK_GATES_AT_CENTRE`` places each gate
+at the centre of its flops, where that tree starts. The gates of the register file are treated the same
+way.
+
+With 22 gates on its trees the tree builder keeps to the buffer family, so that every way from the clock
+to a register has cells of one kind, which costs about a fifth more insertion delay than release 1.4's
+tree of inverters. Left to choose, it also balanced short branches with buf_1 and buf_2 cells, which the
+routed wires slowed until the core_clk registers spread over 0.377 ns at ss against the plan's 0.25 ns.
+The level's trees are therefore built from buf_4 to buf_16 (``CTS_ARGS``).
+
+The gates put the storage flops later on their tree. The inbound entries take ``s_axis_tdata`` directly,
+without the multiplexer, and their hold from the port was 0.133 ns at ff in release 1.4. Hold is repaired
+by the flow at both corners and in both modes, and the sign-off result is given in runs/compact_power.rst.
+The storage paths into the read side are timed as crossings (``set_max_delay`` without clock latency),
+which the gates do not change.
+
+Other register banks
+--------------------
+
+The breakdown shows other banks that hold in most cycles, such as the decoder's pipeline registers
+(0.63 mW, Q changes in 3.8% of cycles), the parser's (0.52 mW) and the fetch unit's (0.35 mW). The
+decoder's registers are loaded in every cycle without an enable, so a gate would need new enable logic
+and a tree of its own, to save at most the clock-pin power of its bank, about 0.1 to 0.3 mW. These banks
+are left ungated while the two measures above reach the goal.
+
+Placement density
+-----------------
+
+The derivative keeps A0's placement density of 0.5. The middle band's cells then fill about 1,600 um of
+its 2,185 um at about 48%, and its east end stays nearly empty, because the placer stops spreading once
+no bin is above the target. Lower densities let the cells use the east end, but they also spread the
+stream band's logic, whose nets then cross the data row in greater number. At 0.40 the data row's
+channels overflowed, and at 0.45 the first global route and the clock spread varied widely between
+layouts that differed only in the place of a few gates (runs/compact_power.rst, "East end of the middle
+band").
+
+Result
+------
+
+The macro ports were expected to save about 15.9 mW and the FIFO entries about 2.8 mW, less about 0.5 mW
+for the new flops and gates, which gave about 66.5 mW against the goal of 68.0 mW. The recording run
+compact-signoff-5 gives 64.358 mW, with 16.3 mW from the macro ports, 2.7 mW from the FIFO entries and
+1.3 mW from the clock network, whose storage leaves now pulse only when an entry is written. Setup is
++2.169 ns in func mode at ss against the goal of +0.6 ns, and hold +0.124 ns at ff
+(runs/compact_power.rst).
+
 Verification at every clock ratio
 =================================
 
