@@ -766,7 +766,8 @@ The level's trees are therefore built from buf_4 to buf_16 (``CTS_ARGS``).
 
 The gates put the storage flops later on their tree. The inbound entries take ``s_axis_tdata`` directly,
 without the multiplexer, and their hold from the port was 0.133 ns at ff in release 1.4. Hold is repaired
-by the flow at both corners and in both modes, and the sign-off result is given in runs/compact_power.rst.
+by the flow at both corners and in both modes, and the worst of these paths leaves +0.163 ns at ff in
+compact-signoff-5, after two repair cells on the port's input.
 The storage paths into the read side are timed as crossings (``set_max_delay`` without clock latency),
 which the gates do not change.
 

@@ -552,6 +552,11 @@ pins, next to the ends of the met4 straps over the north band. They came wheneve
 were moved into the north band after placement, and never when they were fixed there before global
 placement, where the placer works round them.
 
+The inbound entries, now behind their gates and without their multiplexers, take s_axis_tdata with
++0.163 ns of hold at ff in func mode (s_axis_tdata[37] into u_stream.u_in_fifo.storage_q[167], through
+two repair cells), against 0.133 ns in release 1.4. The figure comes from the sign-off run's database,
+parasitics and constraints timed again at ff for the paths from the port alone.
+
 The routed core_clk tree reaches its registers at 2.921 ns on average at ss with a spread of 0.162 ns,
 and the macro pins at 2.687 to 3.038 ns, within 0.25 ns of that mean (release 1.4: 3.003 ns and 0.131
 ns). The core_clk tree has 565 cells and the fab_clk tree 88, all buffers.
