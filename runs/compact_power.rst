@@ -559,7 +559,9 @@ parasitics and constraints timed again at ff for the paths from the port alone.
 
 The routed core_clk tree reaches its registers at 2.921 ns on average at ss with a spread of 0.162 ns,
 and the macro pins at 2.687 to 3.038 ns, within 0.25 ns of that mean (release 1.4: 3.003 ns and 0.131
-ns). The core_clk tree has 565 cells and the fab_clk tree 88, all buffers.
+ns). The core_clk tree has 565 cells and the fab_clk tree 88, all buffers. The sign-off run gives the
+worst clock slew as 146.8 ps at tt against the 150 ps limit, with the FIFO entries' gates driving their
+own subtrees, and a port skew of 0.157 ns.
 
 East end of the middle band
 ---------------------------
