@@ -163,3 +163,10 @@ The hand-off views built and passed their checks (``make handoff``). Each timing
 
 Not run or not judged here: the DRC deck's density rules, which the sign-off command leaves out at every
 level, and the inside of the SRAM macros, which LVS and DRC take as the kit's black boxes.
+
+Later change
+------------
+
+Since release 1.4 the derivative carries a power patch, with clock gates on its macro ports and FIFO
+entries, and the figures above are those of its first form. runs/compact_power.rst records the patched
+level, signed off in compact-signoff-5 at 64.358 mW.
