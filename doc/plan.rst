@@ -731,8 +731,9 @@ Each gate is fixed at the free row site nearest its macro clock pin before globa
 (``flow/clock_gates.tcl``), so that the gated net is a short wire that needs no tree. The write ports'
 pins face the routing-only gaps of the instruction row, so their gates stand in the north band, 52 um
 from the pin. Moved there only after placement, these gates left four metal-spacing faults at the
-instruction macros' top-edge data pins in each of four trials, while fixed before global placement they
-let the placer work round them and routing ends clean. The gate's clock input is taken off the tree
+instruction macros' top-edge data pins, next to the ends of the met4 straps, in each of five trials.
+Fixed before global placement, they let the placer work round them, and four of five layouts routed
+clean, the signed-off one among them. The gate's clock input is taken off the tree
 before the tree is built and is joined afterwards, like an ungated macro clock pin in A0, to the net that
 brings the macro pin nearest the mean arrival of the registers of its port. Behind a leaf, the gate's
 delay put the pins about 0.35 ns late at ss, beyond the plan's 0.25 ns, so the nets that feed the

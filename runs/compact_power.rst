@@ -547,10 +547,13 @@ router (tools/logs/compact_power.txt), with the congestion report's split by ban
      - PASS, spread 0.162 ns
      - compact-signoff-5, SIGNOFF PASS
 
-The four router faults in several trials were metal spacing at the instruction macros' top-edge data
-pins, next to the ends of the met4 straps over the north band. They came whenever the write ports' gates
-were moved into the north band after placement, and never when they were fixed there before global
-placement, where the placer works round them.
+The four router faults in several trials were metal spacing at the same four instruction-macro data pins
+on the top edge (x near 276, 975, 1,564 and 1,676 um), next to the ends of the met4 straps over the north
+band. They came in all five layouts whose write-port gates were moved into the north band after
+placement, in none of the two that left the gates where the placer put them, and in one of the five
+that fixed the gates before global placement (trial vD, with release 1.4's inverters in the tree). The
+cause at those pins was not found. The signed-off layout has no fault there, but a later change of the
+level can meet them again, and the router's report then names them.
 
 The inbound entries, now behind their gates and without their multiplexers, take s_axis_tdata with
 +0.163 ns of hold at ff in func mode (s_axis_tdata[37] into u_stream.u_in_fifo.storage_q[167], through
