@@ -592,6 +592,8 @@ Not checked or still open
   2.3 mW stays.
 - The east end of the middle band stays nearly empty at density 0.5; a region for the stream band's
   logic, which might let the middle band spread alone, was not tried.
+- The cause of the router's faults at four top-edge data pins of the instruction macros, seen in six
+  trial layouts, was not found; the signed-off layout has none.
 
 Compact derivative with the power patch, compact-signoff-5
 -----------------------------------------------------------

@@ -88,6 +88,9 @@ Open:
 - The derivative's middle band leaves its east end nearly empty at placement density 0.5. Lower densities
   spread the stream band's logic too and made the global route and clock spread vary widely, so 0.5
   stays (runs/compact_power.rst, "East end of the middle band").
+- Six trial layouts of the derivative left the same four metal-spacing faults at top-edge data pins of
+  the instruction macros, next to strap ends, and their cause was not found. The signed-off layout has
+  none (runs/compact_power.rst, "Layout").
 - The locked SRAM models cannot show an access left open by a stopped port clock, so the sign-off
   mutant run sets aside mutants of the previous-select flops; the PR-01 test covers them.
 - The control run allows one latency of 0 or 1 cycle for every thread-control command of a run, so a
