@@ -83,3 +83,8 @@ compact-power-signoff-2,4ee5e77,6,sign-off on compact-power-layout-3 (FAIL: rtl 
 compact-power-layout-4,6fa2aa7,6,packed FIFO storage; density 0.45 (FAIL: clock spread 0.418 ns),1.65,0,0.12,1492,0,,runs/compact_power.rst
 compact-power-layout-5,8b7080e,6,density 0.5 with the gates fixed before placement and the tree from buf_4 (clock report PASS),1.83,0,0.12,575,0,,runs/compact_power.rst
 compact-signoff-5,8b7080e,6,recording sign-off on compact-power-layout-5 (PASS: 29 passed; 64.358 mW),2.169,0,0.124,,0,330700,runs/compact_power.rst
+signoff-12,6f566a4,6,make release on a clean checkout (A0),2.131,0,0.073,,0,341827,runs/release_1_5.rst
+signoff-a1-8,6f566a4,6,make release on a clean checkout (A1),0.547,0,0.073,,0,341827,runs/release_1_5.rst
+g100-signoff-7,6f566a4,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_5.rst
+compact-signoff-6,6f566a4,6,make release on a clean checkout (compact derivative with the power patch; PASS: 30 passed; 64.358 mW),2.169,0,0.124,,0,330700,runs/release_1_5.rst
+handoff-6,6f566a4,6,make handoff on the release clone (all four levels),,,,,,,runs/release_1_5.rst

@@ -25,8 +25,8 @@ A0's figures come from run signoff-5 (the layout of route-t6-5, scripts of commi
 signoff-a1-1 (the change of eco-a1-1 on that layout, commit 9e979e1), the grade's from g100-signoff-2
 (layout g100-layout-3, commit ee7ae8d; coverage and mutants from g100-signoff-4 on commit 482ebfe) and the
 derivative's from compact-signoff-5 (layout compact-power-layout-5 with the power patch, commit 8b7080e),
-unless another run is named. For A0, A1 and the grade, every release run since has given the same
-figures to the last digit, release 1.4 included. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
+unless another run is named. Every release run since has given the same figures to the last digit,
+release 1.5 included. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
 drop) are estimates.
 
 | Target | Specification | A0 | A1 | 100 MHz grade | Compact derivative | Run |
@@ -57,20 +57,21 @@ cells, and the locked cells limit of 52,300 is twice that. No logic was added or
 
 ## Status
 
-Release 1.4 is commit 368e6bd (runs/release_1_4.rst). Since then the compact derivative carries a power
-patch: clock gates on its fourteen macro ports, each enabled by the port's select in this cycle or the
-previous one, and on its sixteen FIFO entries. The recording run compact-signoff-5 on commit 8b7080e gives
-`SIGNOFF PASS` for maizuru_dsp_compact with 29 checks passed, including the new goals: 64.358 mW at tt
-against at most 68.0 mW (84.7 mW in release 1.4) and +2.169 ns of setup against at least +0.6 ns
-(runs/compact_power.rst). Its routed netlist is proved equal to the patched RTL, and its scan shift,
-four-state reset check, spare report, clock report and placed-design check pass. A0, A1 and the 100 MHz
-grade are unchanged. Release 1.5, `make release` and `make handoff` on a clean checkout, has not been
-recorded yet.
+Release 1.5 is commit 6f566a4. `make release` on a clean checkout of it rebuilt all four levels from the
+committed files and gave `SIGNOFF PASS` under the release bars for maizuru_dsp (30 passed, run
+signoff-12), maizuru_dsp_a1 (31 passed, signoff-a1-8), maizuru_dsp_100mhz (30 passed, g100-signoff-7)
+and maizuru_dsp_compact (30 passed, compact-signoff-6), with 27 of 27 of the project's own steps passing.
+`make handoff` in the same clone built and checked the views of all four levels (handoff-6). All four
+designs are signed off (runs/release_1_5.rst). The release adds the compact derivative's power patch:
+clock gates on its fourteen macro ports, each enabled by the port's select in this cycle or the previous
+one, and on its sixteen FIFO entries. The derivative meets its new goals with 64.358 mW at tt against at
+most 68.0 mW (84.7 mW in release 1.4) and +2.169 ns of setup against at least +0.6 ns
+(runs/compact_power.rst). Later commits change documents and run records only.
 
 Closed:
 
 - A0, A1 and the 100 MHz grade: signed off with every own check passing and their hand-off views checked.
-  Their netlists and final DEF files are equal byte for byte to release 1.3's.
+  Their netlists and final DEF files are equal byte for byte to release 1.4's.
 - The compact derivative: signed off at 12.0 ns with the die-area goal (3,263,049.5 against 3,270,000
   um2) and, with its power patch, the power and setup goals (runs/compact_power.rst, doc/plan.rst,
   sections "Compact derivative" and "Power recovery").
@@ -102,6 +103,7 @@ Open:
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.5 | 6f566a4 | all four levels signed off, the compact derivative with its power patch | runs/release_1_5.rst |
 | 1.4 | 368e6bd | all four levels signed off, with the compact derivative | runs/release_1_4.rst |
 | 1.3 | 482ebfe | A0, A1 and the grade signed off, testbench at every clock ratio | runs/release_1_3.rst |
 | 1.2 | a1fad6e | A0 and A1 signed off, the grade built but not signed off | runs/release_1_2.rst |
