@@ -148,3 +148,38 @@ The spares are the ordinary mix, with none reserved for a known change.
 
 Every port slack through the grade's timing models came within 9.3 ps of the flat block's, and never on
 the optimistic side (run handoff-3).
+
+The compact derivative
+======================
+
+The derivative ``maizuru_dsp_compact`` is revision A1's function in a smaller outline, for the smaller
+slot of a cost-reduced chip. Its die is 2205.24 x 1479.68 um, with A0's pin sides, pin order, layers and
+grid pitches. The 150 south pins stand at a 14.26 um pitch, centred on the core, and the west pins keep
+A0's pitch, centred on the middle band. The chip grid must join each of the level's own met5 straps at
+both ends, as for A0. Its views are delivered in ``build/handoff/compact`` with the same files as A0's,
+and no view of another level may be mixed with them.
+
+The derivative gates the clocks of its fourteen macro ports and sixteen FIFO entries. A gate opens in a
+cycle that uses its port or entry and, for a macro port, in the cycle after it. ``scan_en`` holds every
+gate open, so scan shifts through all four chains as in A0. The function at the ports is revision A1's,
+cycle for cycle. The workload power at the typical corner is 64.4 mW, an estimate because the SRAMs have
+typical views only, against 85.2 mW for A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` arrival (ns)
+     - ``fab_clk`` arrival (ns)
+   * - ss_100C_1v60
+     - 2.760
+     - 2.989
+   * - tt_025C_1v80
+     - 1.518
+     - 1.633
+   * - ff_n40C_1v95
+     - 1.004
+     - 1.078
+
+The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-6).
+Every port slack through the derivative's timing models came within 7.8 ps of the flat block's.
