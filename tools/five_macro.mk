@@ -1,0 +1,199 @@
+# The five-macro derivative: the compact derivative's function with the data memory in two 512x32 banks,
+# implemented from its own synthesis to GDS in a build folder of its own
+
+FIVE_DIR := build/five_macro
+
+# the compact derivative's patched RTL with the level's own patch for the banked data memory
+# (eco/five_macro/README.rst)
+FIVE_PATCH := eco/five_macro/rtl.patch
+FIVE_STAMP := $(FIVE_DIR)/rtl.applied
+FIVE_RTL := $(filter-out %/sram_1024x8.sv,$(patsubst rtl/%,$(FIVE_DIR)/rtl/%,$(A0_RTL))) \
+  $(FIVE_DIR)/rtl/sram_512x32_bank.sv
+
+.PHONY: five-macro-rtl five-macro-bench
+
+# copy the compact derivative's patched RTL and patch it; fuzz or an offset fails
+five-macro-rtl: $(FIVE_STAMP)
+
+$(FIVE_STAMP): $(FIVE_PATCH) $(COMPACT_STAMP)
+	rm -rf $(FIVE_DIR)/rtl
+	mkdir -p $(FIVE_DIR)
+	cp -r $(COMPACT_DIR)/rtl $(FIVE_DIR)/rtl
+	patch -p1 -F0 --batch --no-backup-if-mismatch -d $(FIVE_DIR) < $(FIVE_PATCH) > $(FIVE_DIR)/patch.log 2>&1 \
+	  || { cat $(FIVE_DIR)/patch.log; exit 1; }
+	@if grep -q -i 'offset\|fuzz' $(FIVE_DIR)/patch.log; then cat $(FIVE_DIR)/patch.log; exit 1; fi
+	@cat $(FIVE_DIR)/patch.log
+	touch $@
+
+# the locked testbench's runs and the replay run on the patched RTL, with the kit's cell models
+five-macro-bench: $(FIVE_STAMP)
+	$(call a1_bench,$(FIVE_DIR)/bench,$(FIVE_RTL))
+
+# synthesis of the patched RTL for A0's constraints, without A1's hooks for spare cells
+FIVE_SYNTH_DIR := $(FIVE_DIR)/synth
+FIVE_NETLIST := $(FIVE_SYNTH_DIR)/maizuru_dsp.synth.v
+FIVE_FUNC_SDC := constraints/maizuru_dsp_func.sdc
+
+.PHONY: five-macro-synth
+
+$(FIVE_NETLIST): tools/synth.tcl $(FIVE_FUNC_SDC) $(FIVE_STAMP)
+	mkdir -p $(@D)
+	SYNTH_A1_HOOKS=0 gatesyn tools/synth.tcl $(@D) $(THREADS) $(FIVE_FUNC_SDC) "$(SYNTH_MACRO_LIBS)" $(FIVE_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
+
+five-macro-synth: $(FIVE_NETLIST)
+	@cat $(FIVE_SYNTH_DIR)/counts.txt
+
+# layout: the project's layout stages with the level's netlist and flow configuration, in a folder of
+# their own
+FIVE_LAYOUT_DIR ?= $(FIVE_DIR)/pnr
+FIVE_FLOW_CONFIG ?= flow/config_five_macro.mk
+FIVE_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(FIVE_LAYOUT_DIR) \
+  LAYOUT_NETLIST=$(FIVE_NETLIST) FUNC_SDC=$(FIVE_FUNC_SDC) FLOW_CONFIG=$(FIVE_FLOW_CONFIG) \
+  FLOW_CONFIG_FILES="flow/config.mk $(FIVE_FLOW_CONFIG)" FLOORPLAN_PLAN_FILES=flow/taps_compact.tcl \
+  FLOORPLAN_PLAN_SETTINGS="ASPECT_RATIO ASPECT_TOLERANCE INSTRUCTION_CHANNEL DATA_CHANNEL ROUTING_ONLY_GAP ROW_MIN_WIDTH \
+    DATA_EAST_END SOUTH_PIN_START MACRO_COUNT" \
+  PLACE_PLAN_FILES="flow/bank_buffers.tcl flow/clock_gates.tcl" \
+  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES PRE_GLOBAL_PLACE_TCL BANK_PIN_BUFFER \
+    BANK_PIN_BUFFERS" \
+  CTS_PLAN_SETTINGS="MACRO_CLOCK_SIBLING_DISTANCE CLOCK_GATES_AT_CENTRE"
+
+.PHONY: five-macro-floorplan five-macro-place five-macro-cts five-macro-grt five-macro-final five-macro-gds \
+  five-macro-routed-image five-macro-clock-report five-macro-image
+
+five-macro-floorplan: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-floorplan
+
+five-macro-place: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-def pnr-check
+
+five-macro-image: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-image
+
+five-macro-cts: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-cts
+
+five-macro-grt: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-grt
+
+five-macro-final: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-final
+
+five-macro-gds: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-gds
+
+five-macro-routed-image: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-routed-image
+
+five-macro-clock-report: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) clock-report
+
+# the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run, and
+# the level's flow
+FIVE_DESIGN := $(FIVE_DIR)/design.json
+FIVE_DESIGN_EDIT := .files |= (map(select(. != "rtl/sram_1024x8.sv") | sub("^rtl/"; "$(FIVE_DIR)/rtl/")) \
+  + ["$(FIVE_DIR)/rtl/sram_512x32_bank.sv"]) | .flow.config = $$config
+
+$(FIVE_DESIGN): design.json $(FIVE_STAMP)
+	mkdir -p $(@D)
+	jq --arg config $(FIVE_FLOW_CONFIG) '$(FIVE_DESIGN_EDIT)' design.json > $@
+
+.PHONY: five-macro-design
+five-macro-design: $(FIVE_DESIGN)
+
+# sign-off steps of the level: layout to GDS, the sign-off command, and the project's own checks on the
+# routed design
+FIVE_RESULTS := $(FIVE_LAYOUT_DIR)/results/sky130hd/maizuru_dsp/base
+FIVE_PLACED_DEF := $(FIVE_LAYOUT_DIR)/maizuru_dsp.placed.def
+FIVE_ROUTED_NETLIST := $(FIVE_RESULTS)/6_final.v
+FIVE_FINAL_DEF := $(FIVE_LAYOUT_DIR)/maizuru_dsp.final.def
+FIVE_CONFIG := signoff/maizuru_dsp_five_macro.toml
+
+.PHONY: five-macro-layout five-macro-run five-macro-early five-macro-equiv five-macro-equiv-placed \
+  five-macro-scan-shift five-macro-xcheck five-macro-spares five-macro-placed-spares
+
+five-macro-layout: $(FIVE_NETLIST) $(FIVE_DESIGN)
+	$(FIVE_LAYOUT) pnr-check pnr-gds pnr-routed-image
+	@cat $(FIVE_SYNTH_DIR)/counts.txt
+
+five-macro-run:
+	signoff run $(FIVE_CONFIG) -j 10 $(SIGNOFF_FLAGS)
+
+# early sign-off on the placed design: constraints and taps
+five-macro-early: five-macro-place $(FIVE_DESIGN)
+	signoff run $(FIVE_CONFIG) --early $(FIVE_PLACED_DEF) --out build/signoff/five-macro-early
+
+# the routed netlist, and the placed one with its chains stitched, against the patched RTL, with scan_out
+# off both and scan_en held low
+five-macro-equiv: $(FIVE_NETLIST)
+	$(call eqcheck_job,$(realpath $(FIVE_SYNTH_DIR))/eqcheck/routed,tools/eqcheck/placed.yaml,\
+	  $(abspath $(FIVE_ROUTED_NETLIST)),scan_out,$(FIVE_RTL),$(FIVE_SYNTH_DIR))
+
+five-macro-equiv-placed: five-macro-place
+	$(MAKE) --no-print-directory $(FIVE_DIR)/scan/maizuru_dsp.placed.v SCAN_DIR=$(FIVE_DIR)/scan \
+	  SCAN_ODB=$(FIVE_RESULTS)/3_place.odb
+	$(call eqcheck_job,$(realpath $(FIVE_SYNTH_DIR))/eqcheck/placed,tools/eqcheck/placed.yaml,\
+	  $(abspath $(FIVE_DIR)/scan/maizuru_dsp.placed.v),scan_out,$(FIVE_RTL),$(FIVE_SYNTH_DIR))
+
+five-macro-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FIVE_ROUTED_NETLIST) SCAN_DIR=build/scan/five_macro
+
+five-macro-xcheck:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FIVE_ROUTED_NETLIST) XCHECK_DIR=build/xcheck/five_macro
+
+# the ordinary spare mix: share, spacing, reach and flops on ungated leaves, with no A1 mapping
+five-macro-spares:
+	SPARE_A1_MAP=0 $(MAKE) --no-print-directory spare-report SPARE_DEF=$(FIVE_FINAL_DEF)
+
+five-macro-placed-spares: five-macro-place
+	SPARE_A1_MAP=0 $(MAKE) --no-print-directory spare-report SPARE_DEF=$(FIVE_PLACED_DEF)
+
+# the level's supply sources at the east and west ends of its own met5 straps, generated from the
+# placed design, whose grid is the routed one's
+.PHONY: five-macro-power-sources
+five-macro-power-sources: five-macro-place
+	python3 flow/power_sources.py $(FIVE_PLACED_DEF) signoff/maizuru_dsp_five_macro.power.toml
+
+# worst setup path of each class at the slow corner: on the placed design with the placement's estimates,
+# and on the routed design with the sign-off command's parasitics
+FIVE_CLASS_SPEF ?= build/signoff/maizuru_dsp_five_macro/parasitics/ss_100C_1v60.spef
+
+.PHONY: five-macro-path-classes-placed five-macro-path-classes
+five-macro-path-classes-placed: five-macro-place
+	CLASS_LIBS="$(SYNTH_SLOW_LIB) $(foreach master,$(SRAM_MASTERS),$(FIVE_LAYOUT_DIR)/views/$(master)_TT_1p8V_25C.lib)" \
+	  CLASS_ODB=$(FIVE_RESULTS)/3_place.odb CLASS_SDC=$(FIVE_FUNC_SDC) \
+	  CLASS_RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/path_classes.tcl > $(FIVE_DIR)/path_classes_placed.log 2>&1 \
+	  || { tail -20 $(FIVE_DIR)/path_classes_placed.log; exit 1; }
+	@grep '^class' $(FIVE_DIR)/path_classes_placed.log
+
+five-macro-path-classes:
+	CLASS_LIBS="$(SYNTH_SLOW_LIB) $(SYNTH_MACRO_LIBS)" CLASS_NETLIST=$(FIVE_ROUTED_NETLIST) \
+	  CLASS_SPEF=$(FIVE_CLASS_SPEF) CLASS_SDC=$(FIVE_FUNC_SDC) \
+	  sta -no_init -exit flow/path_classes.tcl > $(FIVE_DIR)/path_classes.log 2>&1 \
+	  || { tail -20 $(FIVE_DIR)/path_classes.log; exit 1; }
+	@grep '^class' $(FIVE_DIR)/path_classes.log
+
+# nets along the port band under the banks against its tracks, at the first global route, and the nets
+# across each macro row against its gaps' tracks on the placed design; the band's count must fail on the
+# placed database, which holds no route guides
+.PHONY: five-macro-port-band five-macro-port-band-cases five-macro-row-crossings
+five-macro-port-band: five-macro-grt
+	BAND_ODB=$(FIVE_RESULTS)/5_1_grt.odb MET1_ADJUSTMENT=0.45 MET3_ADJUSTMENT=0.1 \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/port_band.tcl > $(FIVE_DIR)/port_band.log 2>&1; \
+	  status=$$?; grep '^band\|^PASS\|^FAIL\|ERROR' $(FIVE_DIR)/port_band.log; exit $$status
+
+five-macro-port-band-cases: five-macro-place
+	if BAND_ODB=$(FIVE_RESULTS)/3_place.odb MET1_ADJUSTMENT=0.45 MET3_ADJUSTMENT=0.1 \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/port_band.tcl > $(FIVE_DIR)/port_band_placed.log 2>&1; then \
+	  echo "port band count passed a database without route guides"; exit 1; \
+	fi
+	grep 'holds no route guides' $(FIVE_DIR)/port_band_placed.log
+	@echo "port band count failed the placed database, as it must"
+
+five-macro-row-crossings: five-macro-place
+	CROSSING_ODB=$(FIVE_RESULTS)/3_place.odb MET2_ADJUSTMENT=0.35 MET4_ADJUSTMENT=0.1 \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/row_crossings.tcl > $(FIVE_DIR)/row_crossings.log 2>&1 \
+	  || { tail -5 $(FIVE_DIR)/row_crossings.log; exit 1; }
+	@grep '^row' $(FIVE_DIR)/row_crossings.log
