@@ -7,7 +7,9 @@ include tools/xcheck.mk
 include tools/a1.mk
 include tools/g100.mk
 include tools/compact.mk
+include tools/five_macro.mk
 include tools/bank_trace.mk
+include tools/banked.mk
 include tools/pr01.mk
 include tools/unit_counts.mk
 include tools/bench_threads.mk

@@ -24,6 +24,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [31:0] mem [0:511];
   integer read_collisions = 0;
   integer write_collisions = 0;
+  integer partial_collisions = 0;
   integer collisions = 0;
   integer lane;
 
@@ -37,6 +38,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // the write in force before that edge
   reg earlier_write = 1'b0;
+  reg [3:0] earlier_write_mask;
   reg [8:0] earlier_write_address;
   realtime earlier_write_edge = -1.0;
 
@@ -51,6 +53,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   realtime earlier_read_edge = -1.0;
 
   reg write_open;
+  reg [3:0] write_mask;
   reg [8:0] write_address;
   realtime write_edge;
   reg read_open;
@@ -60,6 +63,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // inputs are taken at the rising edge, which also ends the access before it
   always @(posedge clk0) begin
     earlier_write <= csb0_reg === 1'b0 && web0_reg === 1'b0;
+    earlier_write_mask <= wmask0_reg;
     earlier_write_address <= addr0_reg;
     earlier_write_edge <= port0_edge;
     csb0_reg <= csb0;
@@ -112,15 +116,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // The read is judged against the port 0 write in force at its own edge. A write registered at the same
-  // edge gives X as in the locked model, without a flag, because the RTL forwards the written data in that
-  // case. A write registered at an earlier edge and not yet ended by a port 0 edge is a collision.
+  // edge gives X as in the locked model. With all four mask bits set it is not flagged, because the RTL
+  // forwards the whole written word. A masked write at the same edge is a collision, because the bytes it
+  // leaves alone come from the array and no forwarding can supply them. A write registered at an earlier
+  // edge and not yet ended by a port 0 edge is a collision whatever its mask.
   always @(negedge clk1) begin
     if (port0_edge <= port1_edge) begin
       write_open = csb0_reg === 1'b0 && web0_reg === 1'b0;
+      write_mask = wmask0_reg;
       write_address = addr0_reg;
       write_edge = port0_edge;
     end else begin
       write_open = earlier_write;
+      write_mask = earlier_write_mask;
       write_address = earlier_write_address;
       write_edge = earlier_write_edge;
     end
@@ -132,9 +140,15 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         $error("%m: read-after-write, port 1 read of word %0d at %0.1f ns meets the port 0 write registered at %0.1f ns, still in progress",
                addr1_reg, port1_edge, write_edge);
         dout1 <= #(READ_DELAY) 32'bx;
-      end else if (write_open && write_address == addr1_reg && write_edge == port1_edge)
+      end else if (write_open && write_address == addr1_reg && write_edge == port1_edge) begin
+        if (write_mask !== 4'hf) begin
+          partial_collisions = partial_collisions + 1;
+          collisions = collisions + 1;
+          $error("%m: read-meets-partial-write, port 1 read of word %0d at %0.1f ns meets the port 0 write with mask %b registered at the same edge",
+                 addr1_reg, port1_edge, write_mask);
+        end
         dout1 <= #(READ_DELAY) 32'bx;
-      else
+      end else
         dout1 <= #(READ_DELAY) mem[addr1_reg];
     end
   end

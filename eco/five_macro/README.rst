@@ -1,0 +1,58 @@
+===================================
+Five-macro derivative memory change
+===================================
+
+The five-macro derivative ``maizuru_dsp_five_macro`` is built from the compact derivative's patched RTL
+and ``rtl.patch``, which make applies to a copy of it (``make five-macro-rtl``, into
+``build/five_macro/rtl``). The patch replaces the data memory's four 1024x8 byte lanes by two 512x32
+banks. The function at the ports is the compact derivative's, cycle for cycle, except for the cycle of an
+outbound read that meets a partial store to its word (doc/interface.rst, "Five-macro derivative"). A0,
+A1, the 100 MHz grade and the compact derivative do not use the patch.
+
+Change
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``sram_512x32_bank`` (new file)
+     - Wrapper of one bank: port 0 reads and writes with ``wmask0`` from the lane enables, port 1 reads.
+       Each port's clock pin is driven by a ``clock_gate`` enabled by the port's select in this cycle or
+       in the previous one, with ``scan_en`` as test enable, as in the compact derivative.
+   * - ``data_memory``
+     - Word bit 9 picks the bank and bits 8 to 0 address it. Only the addressed bank's port is selected.
+       Each port registers the bank of its access, and a 2:1 multiplexer in front of the capture flops
+       (``ls_rdata``, ``rd_data``) picks that bank's read data. The new output ``rd_wait`` is asserted
+       when an outbound read meets a partial store to its word at the same edge, and that read is not
+       issued. Full-word stores and inbound writes keep the forwarding.
+   * - ``stream_packer``, ``stream_engine``, ``maizuru_dsp``
+     - ``dmem_rd_wait`` reaches the packer, which offers a waiting read again at the next edge. A waiting
+       read moves no issue address, count, tag or in-flight count, and a waiting second half of a beat
+       stays pending.
+   * - ``sram_1024x8``
+     - Removed, since no 1024x8 macro remains.
+
+Why the read waits
+==================
+
+A 1024x8 lane held only the byte that a store wrote, so a read of the word at the same edge read the
+other lanes cleanly and took the written lane from the forwarding path. A bank selects the whole word
+for a byte or halfword store, with a partial ``wmask0``, and a port 1 read of that word at the same edge
+is undefined for all 32 bits. Forwarding the written lanes would leave the others undefined, so the read
+is issued again at the next edge instead. It waits only while every cycle holds a partial store to its
+word.
+
+Bank bit
+========
+
+Bit 9 was chosen from the workload run's address trace on the compact derivative's RTL, recorded before
+this patch was written (runs/five_macro_bank_trace.rst). It gives 11,274 clocked bank port cycles in the
+run's 11,951 cycles, against 14,945 for bit 0.
+
+Regenerating the patch
+======================
+
+The patch is a unified diff of ``rtl/`` between the compact derivative's patched RTL and the edited
+copy, taken with ``diff -ruN a b`` from a folder holding both, and applied with ``patch -p1 -F0``.

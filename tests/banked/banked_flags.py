@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Verdict on a run of the banked data memory test on a faulty copy: which banks and directions flagged."""
+
+import argparse
+import re
+import sys
+
+BANKS = ["bank0", "bank1"]
+DIRECTIONS = ["read-after-write", "write-after-read", "read-meets-partial-write", "masked-write",
+              "read-wait", "data", "select"]
+
+FLAGS = re.compile(r"^(DIRECTED|TOTAL) (bank\d) " + " ".join(r"%s (\d+)" % name for name in DIRECTIONS) + "$")
+ARBITRATION = re.compile(r"^(DIRECTED|TOTAL) arbitration (\d+)$")
+READS_ONLY = re.compile(r"^READS ONLY (.*): (\d+) collisions flagged$")
+SUMMARY = re.compile(r"^seed \d+: \d+ checks, \d+ mismatches, \d+ collisions flagged$")
+
+
+def read_log(path):
+    counts = {"DIRECTED": {}, "TOTAL": {}}
+    arbitration = {}
+    reads_only = []
+    summary = False
+    verdicts = []
+    with open(path, errors="replace") as log:
+        for line in log:
+            line = line.rstrip("\n")
+            match = FLAGS.match(line)
+            if match:
+                values = [int(value) for value in match.groups()[2:]]
+                counts[match.group(1)][match.group(2)] = dict(zip(DIRECTIONS, values))
+                continue
+            match = ARBITRATION.match(line)
+            if match:
+                arbitration[match.group(1)] = int(match.group(2))
+                continue
+            match = READS_ONLY.match(line)
+            if match:
+                reads_only.append((match.group(1), int(match.group(2))))
+                continue
+            if SUMMARY.match(line):
+                summary = True
+            elif line in ("BANKED PASS", "BANKED FAIL"):
+                verdicts.append(line)
+    return counts, arbitration, reads_only, summary, verdicts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log")
+    parser.add_argument("status", type=int, help="exit status of the simulation")
+    parser.add_argument("expected", nargs="+", metavar="BANK:DIRECTION",
+                        help="a bank and direction that must flag in the directed phases")
+    args = parser.parse_args()
+
+    expected = set()
+    for item in args.expected:
+        bank, _, direction = item.partition(":")
+        if bank not in BANKS or direction not in DIRECTIONS:
+            parser.error("unknown bank or direction: %s" % item)
+        expected.add((bank, direction))
+
+    try:
+        counts, arbitration, reads_only, summary, verdicts = read_log(args.log)
+    except OSError as error:
+        print("cannot read the log: %s" % error)
+        return 1
+    problems = []
+
+    # the bench must have run to its end and failed
+    for part in counts:
+        missing = [bank for bank in BANKS if bank not in counts[part]]
+        if missing:
+            problems.append("no %s flags for %s" % (part, " ".join(missing)))
+        if part not in arbitration:
+            problems.append("no %s arbitration count" % part)
+    if not summary:
+        problems.append("no summary line")
+    if verdicts != ["BANKED FAIL"]:
+        problems.append("verdict lines %s" % (verdicts or "missing"))
+    if args.status == 0:
+        problems.append("the run exited with status 0")
+    if not reads_only:
+        problems.append("no reads-only phase")
+    for phase, flags in reads_only:
+        if flags:
+            problems.append("%d flags in the reads-only phase '%s'" % (flags, phase))
+    if problems:
+        print("; ".join(problems))
+        return 1
+
+    # An expected bank and direction must flag in the directed phases. Every other pair, and the port 0
+    # arbitration, must stay clean through the whole run.
+    if arbitration["TOTAL"]:
+        problems.append("arbitration mismatches %d, not expected" % arbitration["TOTAL"])
+    summary_items = []
+    for bank in BANKS:
+        for direction in DIRECTIONS:
+            directed = counts["DIRECTED"][bank][direction]
+            total = counts["TOTAL"][bank][direction]
+            if (bank, direction) in expected:
+                if not directed:
+                    problems.append("%s %s not flagged in the directed phases" % (bank, direction))
+            elif total:
+                problems.append("%s %s flagged %d times, not expected" % (bank, direction, total))
+            if total:
+                summary_items.append("%s %s %d (directed %d)" % (bank, direction, total, directed))
+
+    print("; ".join(problems + summary_items))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
