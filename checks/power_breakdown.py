@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import json
 import math
+import os
 import re
 import sys
 import tomllib
@@ -690,6 +691,15 @@ def percent(fraction):
     return f"{fraction * 100:.1f}%"
 
 
+def repository_path(folder):
+    """the run folder relative to the checkout that holds it, without following links"""
+    absolute = Path(os.path.abspath(folder))
+    for parent in absolute.parents:
+        if (parent / ".git").exists():
+            return absolute.relative_to(parent).as_posix()
+    return folder.as_posix()
+
+
 def breakdown(folder):
     if not folder.is_dir():
         fail(f"{folder} is missing")
@@ -748,7 +758,8 @@ def breakdown(folder):
             fail(f"the clock pin {instance}.{pin} is reached from port {root}, which has no clock in mode.sdc")
         frequency[instance] = 1.0 / periods[root]
 
-    output = [f"Power of sign-off run {name} ({folder}), from power/instances.tsv and activity/activity.tcl.", ""]
+    output = [f"Power of sign-off run {name} ({repository_path(folder)}), from power/instances.tsv and "
+              "activity/activity.tcl.", ""]
 
     # macros
     macro_rows = []

@@ -61,7 +61,7 @@ Compact derivative, compact-signoff-4
 
 Produced by ``checks/power_breakdown.py`` on compact-signoff-4:
 
-Power of sign-off run maizuru_dsp_compact (/var/cache/maizuru/rel14/build/signoff/maizuru_dsp_compact), from power/instances.tsv and activity/activity.tcl.
+Power of sign-off run maizuru_dsp_compact (build/signoff/maizuru_dsp_compact), from power/instances.tsv and activity/activity.tcl.
 
 .. table:: Macro power by port. Clock power is the Liberty energy per edge times the clock pin's edges, select duty the time its csb is low.
 
@@ -198,7 +198,7 @@ A0, signoff-11
 
 Produced by ``checks/power_breakdown.py`` on signoff-11:
 
-Power of sign-off run maizuru_dsp (/var/cache/maizuru/rel14/build/signoff/maizuru_dsp), from power/instances.tsv and activity/activity.tcl.
+Power of sign-off run maizuru_dsp (build/signoff/maizuru_dsp), from power/instances.tsv and activity/activity.tcl.
 
 .. table:: Macro power by port. Clock power is the Liberty energy per edge times the clock pin's edges, select duty the time its csb is low.
 
@@ -465,8 +465,8 @@ duty plus one edge for each run of accesses: 2.6% of cycles for an instruction w
 fetch port, 76.7% for data port 0 and 12.8% for a data read port, whose reads come in bursts. The FIFO
 entries gave 2.7 mW against 2.8 mW, and their gates and pointers now take 0.19 mW. The clock network fell
 by 1.3 mW, which the plan had not counted: the 1,056 storage flops' leaf buffers now sit behind the
-entries' gates and pulse only when an entry is written, although the tree is built of buffers alone and
-its insertion delay rose (below). The 14 previous-select flops take 0.05 mW, and the 36 gates 0.12 mW,
+entries' gates and pulse only when an entry is written. The tree is built of buffers alone, and its mean
+insertion delay at ss fell from 3.003 to 2.921 ns while its spread rose from 0.131 to 0.162 ns (below). The 14 previous-select flops take 0.05 mW, and the 36 gates 0.12 mW,
 0.10 mW more than release 1.4's six. No further register bank was gated, because the goal was met with 3.6 mW to spare.
 
 Smaller cells on paths with slack above the guard were not tried, since the goal was met without them.
@@ -600,7 +600,7 @@ Compact derivative with the power patch, compact-signoff-5
 
 Produced by ``checks/power_breakdown.py`` on compact-signoff-5:
 
-Power of sign-off run maizuru_dsp_compact (/var/cache/maizuru/build/signoff/maizuru_dsp_compact), from power/instances.tsv and activity/activity.tcl.
+Power of sign-off run maizuru_dsp_compact (build/signoff/maizuru_dsp_compact), from power/instances.tsv and activity/activity.tcl.
 
 .. table:: Macro power by port. Clock power is the Liberty energy per edge times the clock pin's edges, select duty the time its csb is low.
 
