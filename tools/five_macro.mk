@@ -54,8 +54,8 @@ FIVE_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(FIVE_LAYOUT_
   FLOW_CONFIG_FILES="flow/config.mk $(FIVE_FLOW_CONFIG)" FLOORPLAN_PLAN_FILES=flow/taps_compact.tcl \
   FLOORPLAN_PLAN_SETTINGS="ASPECT_RATIO ASPECT_TOLERANCE INSTRUCTION_CHANNEL DATA_CHANNEL ROUTING_ONLY_GAP ROW_MIN_WIDTH \
     DATA_EAST_END SOUTH_PIN_START MACRO_COUNT" \
-  PLACE_PLAN_FILES="flow/bank_buffers.tcl flow/clock_gates.tcl" \
-  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES PRE_GLOBAL_PLACE_TCL BANK_PIN_BUFFER \
+  PLACE_PLAN_FILES="flow/data_banks.tcl flow/clock_gates.tcl" \
+  PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES PRE_GLOBAL_PLACE_TCL BANK_PIN_BUFFER CHANNEL_FLOPS_PER_ROW \
     BANK_PIN_BUFFERS" \
   CTS_PLAN_SETTINGS="MACRO_CLOCK_SIBLING_DISTANCE CLOCK_GATES_AT_CENTRE"
 
@@ -197,3 +197,28 @@ five-macro-row-crossings: five-macro-place
 	  $(LAYPNR) -exit -no_init -threads 4 flow/row_crossings.tcl > $(FIVE_DIR)/row_crossings.log 2>&1 \
 	  || { tail -5 $(FIVE_DIR)/row_crossings.log; exit 1; }
 	@grep '^row' $(FIVE_DIR)/row_crossings.log
+
+# the placed check must fail the compact derivative's placed design against the level's plan, and the
+# level with a row added in the routing-only east end of its data row
+FIVE_CHECK_ENV = CHECK_CONFIG="flow/config.mk $(FIVE_FLOW_CONFIG)" CHECK_SDC=$(FIVE_LAYOUT_DIR)/maizuru_dsp_repair.sdc \
+  CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SYNTH_SLOW_LIB) $(filter %.lib,$(LAYOUT_VIEWS))"
+FIVE_CASES := $(FIVE_DIR)/check_cases
+
+.PHONY: five-macro-check-cases
+five-macro-check-cases: five-macro-place compact-place
+	mkdir -p $(FIVE_CASES)
+	if $(FIVE_CHECK_ENV) CHECK_DESIGN=$(COMPACT_PLACED_DEF) CHECK_NETLIST=$(COMPACT_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads 4 checks/placed_check.tcl > $(FIVE_CASES)/compact_outline.log 2>&1; then \
+	  echo "placed check passed the compact derivative against the level's plan"; exit 1; \
+	fi
+	grep '^FAIL aspect_ratio' $(FIVE_CASES)/compact_outline.log
+	grep '^FAIL macro_count: 7 macros in 2 rows' $(FIVE_CASES)/compact_outline.log
+	@echo "placed check failed the compact derivative's outline and seven macros against the level's plan, as it must"
+	python3 tests/cases/placed_check/add_row.py $(FIVE_PLACED_DEF) $(FIVE_CASES)/added_row.def 2183.16 100.64 20
+	if $(FIVE_CHECK_ENV) CHECK_DESIGN=$(FIVE_CASES)/added_row.def CHECK_NETLIST=$(FIVE_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads 4 checks/placed_check.tcl > $(FIVE_CASES)/added_row.log 2>&1; then \
+	  echo "placed check passed a row in the data row's routing-only east end"; exit 1; \
+	fi
+	grep '^FAIL' $(FIVE_CASES)/added_row.log
+	grep -q '^FAIL routing_only: row at 53.46 um: gaps against the rule: 2180.12-2195.12 um with 1 rows' $(FIVE_CASES)/added_row.log
+	@echo "placed check failed a row in the data row's east end, as it must"
