@@ -104,9 +104,9 @@ foreach inst [$block getInsts] {
 set grid [$tech getManufacturingGrid]
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
 # a row's channel is MACRO_CHANNEL unless the configuration names one for the row
-proc row_channel {master} {
+proc row_channel {instance} {
   global settings
-  set name [expr {[string match *32x512* $master] ? "INSTRUCTION_CHANNEL" : "DATA_CHANNEL"}]
+  set name [expr {[string match u_imem.* $instance] ? "INSTRUCTION_CHANNEL" : "DATA_CHANNEL"}]
   setting [expr {[dict exists $settings $name] ? $name : "MACRO_CHANNEL"}]
 }
 set routing_only_gap [expr {[dict exists $settings ROUTING_ONLY_GAP] ? round([setting ROUTING_ONLY_GAP] * $dbu) : 0}]
@@ -120,7 +120,7 @@ dict for {y row} $rows {
   set top [[[lindex $row 0] getBBox] yMax]
   lappend row_tops $top
   set names [lmap inst $row {$inst getName}]
-  set channel_um [row_channel [[[lindex $row 0] getMaster] getName]]
+  set channel_um [row_channel [[lindex $row 0] getName]]
   set channel [expr {round($channel_um * $dbu)}]
   set orients [lsort -unique [lmap inst $row {$inst getOrient}]]
   judge orientation [expr {$orients eq "MX"}] "row at [microns $y] um: $orients"
@@ -144,6 +144,12 @@ dict for {y row} $rows {
   }
   set inner [lrange $gaps 1 end-1]
   set ends [list [lindex $gaps 0] [lindex $gaps end]]
+  # a data row set against the east edge has the configured east end there instead of a channel
+  set east_end $channel
+  if {![string match u_imem.* [[lindex $row 0] getName]] && [dict exists $settings DATA_EAST_END]} {
+    set east_end [expr {round([setting DATA_EAST_END] * $dbu)}]
+    set ends [list [lindex $gaps 0] [expr {[lindex $gaps end] == $east_end ? $channel : 0}]]
+  }
   judge channels [expr {[llength [lsearch -all -not -exact $inner $channel]] == 0
       && [tcl::mathfunc::min {*}$ends] >= $channel}] \
     "row at [microns $y] um: gaps [lmap gap $gaps {format %.2f [microns $gap]}] um, channel $channel_um um"
@@ -170,7 +176,7 @@ dict for {y row} $rows {
   foreach {left right} [lrange $edges 2 end-2] {
     lappend mouths [list $left $right]
   }
-  lappend mouths [list [lindex $edges end-1] [expr {[lindex $edges end-1] + $channel}]]
+  lappend mouths [list [lindex $edges end-1] [expr {[lindex $edges end-1] + $east_end}]]
   set uncovered {}
   foreach mouth $mouths {
     lassign $mouth left right
@@ -188,7 +194,8 @@ dict for {y row} $rows {
   judge channel_blockages [expr {[llength $uncovered] == 0}] \
     "row at [microns $y] um: [expr {[llength $uncovered] ? "no soft blockage over $uncovered um" : "every channel under a soft blockage"}]"
 }
-judge macro_count [expr {[llength $macros] == 7 && [dict size $rows] == 2}] \
+set macro_count [expr {[dict exists $settings MACRO_COUNT] ? [setting MACRO_COUNT] : 7}]
+judge macro_count [expr {[llength $macros] == $macro_count && [dict size $rows] == 2}] \
   "[llength $macros] macros in [dict size $rows] rows"
 set north_band [expr {[microns [$core yMax]] - [microns [tcl::mathfunc::max {*}$row_tops]]}]
 judge north_band [expr {$north_band >= [setting NORTH_BAND]}] [format "%.2f um, at least %s" $north_band [setting NORTH_BAND]]

@@ -9,15 +9,18 @@ proc to_dbu {microns} {
   expr {round($microns * $dbu / $grid) * $grid}
 }
 
-proc macro_row {master pattern} {
+proc macro_row {pattern} {
   set row {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName] -> index]} {
       lappend row [list $index $inst]
     }
   }
   if {[llength $row] == 0} {
-    utl::error FLW 911 "no instance of $master matches $pattern"
+    utl::error FLW 911 "no macro matches $pattern"
+  }
+  if {[llength [lsort -unique [lmap entry $row {[[lindex $entry 1] getMaster] getName}]]] > 1} {
+    utl::error FLW 916 "macros of more than one master match $pattern"
   }
   return [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
 }
@@ -37,8 +40,8 @@ proc row_channel {name} {
 }
 set instruction_channel [row_channel INSTRUCTION_CHANNEL]
 set data_channel [row_channel DATA_CHANNEL]
-set instruction_row [macro_row sky130_sram_2kbyte_1rw1r_32x512_8 {u_imem.u_slot([0-9]+).u_macro$}]
-set data_row [macro_row sky130_sram_1kbyte_1rw1r_8x1024_8 {u_dmem.u_lane([0-9]+).u_macro$}]
+set instruction_row [macro_row {^u_imem.u_slot([0-9]+).u_macro$}]
+set data_row [macro_row {^u_dmem.u_(?:lane|bank)([0-9]+).u_macro$}]
 
 # instruction row under the north band
 set master [[lindex $instruction_row 0] getMaster]
@@ -52,12 +55,19 @@ set data_top [expr {$core_bottom + $::env(STREAM_BAND) + double([$master getHeig
 set data_y [expr {[to_dbu [top_edge $data_top round]] - [$master getHeight]}]
 
 # both rows centred, mirrored about x, with channels between macros and at the ends
+# With DATA_EAST_END set, the data row ends that far from the core's east edge instead, and the row's
+# west end is left to cells.
 foreach {row y channel} [list $instruction_row $instruction_y $instruction_channel $data_row $data_y $data_channel] {
   set width [[[lindex $row 0] getMaster] getWidth]
   set height [[[lindex $row 0] getMaster] getHeight]
   set count [llength $row]
   set row_width [expr {$count * $width + ($count + 1) * $channel}]
   set x [expr {[$core xMin] + [to_dbu [expr {double([$core dx] - $row_width) / 2 / $dbu}]] + $channel}]
+  set east_end 0
+  if {$row eq $data_row && [info exists ::env(DATA_EAST_END)]} {
+    set east_end [to_dbu $::env(DATA_EAST_END)]
+    set x [expr {[$core xMax] - $east_end - $count * $width - ($count - 1) * $channel}]
+  }
   foreach inst $row {
     place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -orientation MX -exact
@@ -66,7 +76,10 @@ foreach {row y channel} [list $instruction_row $instruction_y $instruction_chann
     $blockage setSoft
     set x [expr {$x + $width + $channel}]
   }
-  set blockage [odb::dbBlockage_create $block [expr {$x - $channel}] $y $x [expr {$y + $height}]]
+  if {$east_end > 0} {
+    set x [expr {$x - $channel + $east_end}]
+  }
+  set blockage [odb::dbBlockage_create $block [expr {$x - ($east_end > 0 ? $east_end : $channel)}] $y $x [expr {$y + $height}]]
   $blockage setSoft
 }
 

@@ -37,8 +37,12 @@ for {set group 0} {$group < 8} {incr group} {
 }
 lappend south_pins s_axis_tvalid s_axis_tlast s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tready
 
+# centred on the core, or from SOUTH_PIN_START where the flow sets it
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set x [expr {$core_middle - ([llength $south_pins] - 1) * $::env(SOUTH_PIN_PITCH) / 2.0}]
+if {[info exists ::env(SOUTH_PIN_START)]} {
+  set x $::env(SOUTH_PIN_START)
+}
 set y [expr {double([$die yMin]) / $dbu}]
 foreach pin $south_pins {
   place_pin -pin_name $pin -layer $::env(SOUTH_PIN_LAYER) \
