@@ -267,8 +267,8 @@ HANDOFF_CHECK_ENV = HANDOFF_CELL_LEFS="$(LAYOUT_LEFS)" HANDOFF_NETLIST=$(HANDOFF
 .PHONY: handoff handoff-revision handoff-check handoff-check-cases handoff-sdc-check handoff-sdc-check-cases \
   handoff-model-check handoff-model-check-cases
 
-# both revisions, A1 from its change on A0's routed database, the 100 MHz grade and the compact derivative
-handoff: pnr-gds a1-gds g100-gds compact-gds
+# both revisions, A1 from its change on A0's routed database, the 100 MHz grade and both derivatives
+handoff: pnr-gds a1-gds g100-gds compact-gds five-macro-gds
 	$(MAKE) --no-print-directory handoff-revision
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/a1 HANDOFF_WORK=build/handoff_work/a1 \
 	  HANDOFF_ODB=$(A1_LAYOUT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(A1_FINAL_DEF) \
@@ -279,6 +279,10 @@ handoff: pnr-gds a1-gds g100-gds compact-gds
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/compact HANDOFF_WORK=build/handoff_work/compact \
 	  HANDOFF_ODB=$(COMPACT_RESULTS)/6_final.odb HANDOFF_DEF_SOURCE=$(COMPACT_FINAL_DEF) \
 	  HANDOFF_GDS_SOURCE=$(COMPACT_LAYOUT_DIR)/maizuru_dsp.final.gds HANDOFF_SDC_func=$(COMPACT_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_DIR=build/handoff/five_macro \
+	  HANDOFF_WORK=build/handoff_work/five_macro HANDOFF_ODB=$(FIVE_RESULTS)/6_final.odb \
+	  HANDOFF_DEF_SOURCE=$(FIVE_FINAL_DEF) HANDOFF_GDS_SOURCE=$(FIVE_LAYOUT_DIR)/maizuru_dsp.final.gds \
+	  HANDOFF_SDC_func=$(FIVE_FUNC_SDC)
 
 handoff-revision: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-check
