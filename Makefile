@@ -17,7 +17,7 @@ include model/murphi/model.mk
 include tests/offsets.mk
 
 .PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-offsets ci-layout ci-equiv \
-  ci-early ci-placed-check ci-own-cases ci-compact
+  ci-early ci-placed-check ci-own-cases ci-compact ci-five-macro
 
 all: pnr
 
@@ -37,7 +37,7 @@ equiv-placed-ci: placed-netlist
 
 # CI: every step runs, and the count closes the log
 CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases \
-  ci-compact
+  ci-compact ci-five-macro
 
 ci:
 	@passed=0; failed=0; \
@@ -71,13 +71,19 @@ ci-placed-check: pnr-check pnr-check-cases
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_PLACED_DEF)
 	$(MAKE) --no-print-directory spare-map-cases SPARE_DEF=$(LAYOUT_PLACED_DEF)
 
-ci-own-cases: scan-cases xcheck-rtl xcheck-cases power-breakdown-cases
+ci-own-cases: scan-cases xcheck-rtl xcheck-cases power-breakdown-cases five-macro-bank-trace-cases
 
 # the compact derivative with its power patch through placement: the placed check and its bad cases, the
 # spare report, the early sign-off and the equivalence of the placed netlist with its chains, and the
 # macro ports' gates against the stricter SRAM models
 ci-compact: compact-place compact-check-cases compact-placed-spares compact-early compact-equiv-placed compact-pr01 \
   compact-pr01-cases
+
+# the five-macro derivative through placement: the placed check and its bad cases, the spare report, the
+# port band count's bad case, the early sign-off and the equivalence of the placed netlist with its chains,
+# and the banked data memory against the stricter SRAM models with its bad cases
+ci-five-macro: five-macro-place five-macro-check-cases five-macro-placed-spares five-macro-port-band-cases \
+  five-macro-early five-macro-equiv-placed five-macro-banked five-macro-banked-cases
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
@@ -86,7 +92,9 @@ SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck si
   signoff-g100-layout signoff-g100-run signoff-g100-equiv signoff-g100-scan-shift signoff-g100-xcheck \
   signoff-g100-spares signoff-g100-clocks \
   signoff-compact-layout signoff-compact-run signoff-compact-equiv signoff-compact-scan-shift \
-  signoff-compact-xcheck signoff-compact-spares signoff-compact-clocks signoff-compact-power
+  signoff-compact-xcheck signoff-compact-spares signoff-compact-clocks signoff-compact-power \
+  signoff-five-macro-layout signoff-five-macro-run signoff-five-macro-equiv signoff-five-macro-scan-shift \
+  signoff-five-macro-xcheck signoff-five-macro-spares signoff-five-macro-clocks signoff-five-macro-power
 ROUTED_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_A1_CONFIG := signoff/maizuru_dsp_a1.toml
 
@@ -169,6 +177,25 @@ signoff-compact-clocks: compact-clock-report
 
 # power by class of A0 and the derivative, from their sign-off runs
 signoff-compact-power: power-breakdown
+
+# the five-macro derivative: its own synthesis and layout, its sign-off, and the project's own checks
+signoff-five-macro-layout: five-macro-layout
+
+signoff-five-macro-run:
+	$(MAKE) --no-print-directory five-macro-run
+
+signoff-five-macro-equiv: five-macro-equiv
+
+signoff-five-macro-scan-shift: five-macro-scan-shift
+
+signoff-five-macro-xcheck: five-macro-xcheck
+
+signoff-five-macro-spares: five-macro-spares
+
+signoff-five-macro-clocks: five-macro-clock-report
+
+signoff-five-macro-power:
+	checks/power_breakdown.py build/signoff/maizuru_dsp_five_macro
 
 # a release: the whole sign-off of every level with the release bars
 .PHONY: release

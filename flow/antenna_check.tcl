@@ -3,14 +3,18 @@
 # so it failed long met4 wires into such pins that the router's own check passed. The routed design is
 # checked again by it. A named SRAM pin gets a blockage on its own layer from 1 um outside the macro
 # outward, and its net is routed again, so that the wire leaves that layer at the pin; a named cell
-# input gets a diode beside it.
+# input gets a diode beside it. An SRAM pin still named after its net was routed again gets a buffer
+# beside it instead, because the checker credits no diode against the side area of met4 wire elsewhere
+# on the net, which counts against the pin as well.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set check_dir [file join $::env(OBJECTS_DIR) antenna_check]
 file mkdir $check_dir
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set diodes 0
+set buffers 0
 set blockages {}
+set rerouted {}
 set micron [$block getDbUnitsPerMicron]
 
 for {set round 0} {$round <= 3} {incr round} {
@@ -54,7 +58,8 @@ for {set round 0} {$round <= 3} {incr round} {
     set iterm [$inst findITerm [string range $gate $split+1 end]]
     set net [$iterm getNet]
     set box [$iterm getBBox]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && $gate ni $rerouted} {
+      lappend rerouted $gate
       set outline [$inst getBBox]
       set gap $micron
       set reach [expr {40 * $micron}]
@@ -77,6 +82,16 @@ for {set round 0} {$round <= 3} {incr round} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    } elseif {[[$inst getMaster] isBlock]} {
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] antenna_check_buffer_$buffers]
+      set pin_net [odb::dbNet_create $block antenna_check_net_$buffers]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
     } else {
       set diode [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__diode_2] antenna_check_$diodes]
       [$diode findITerm DIODE] connect $net
@@ -93,7 +108,7 @@ for {set round 0} {$round <= 3} {incr round} {
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-utl::report "antenna check: $diodes diodes added, [llength $blockages] SRAM pins routed again"
+utl::report "antenna check: $diodes diodes added, [llength $blockages] SRAM pins routed again, $buffers buffered"
 if {[llength $gates] > 0} {
   utl::warn FLW 941 "[llength $gates] gates still break an antenna rule: [lrange $gates 0 9]"
 }
