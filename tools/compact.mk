@@ -83,6 +83,22 @@ compact-routed-image: $(COMPACT_NETLIST)
 compact-clock-report: $(COMPACT_NETLIST)
 	$(COMPACT_LAYOUT) clock-report
 
+# the strap check on the level's grid, and on trial vD's, whose straps stop 0.6 um above 12 top-edge pins
+# and where the router met four faults (runs/router_faults.rst)
+STRAP_CASE_DIR := build/router_faults/vD
+.PHONY: compact-strap-check compact-strap-check-cases
+compact-strap-check: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT) pnr-strap-check
+
+compact-strap-check-cases: $(COMPACT_NETLIST)
+	if $(MAKE) --no-print-directory compact-strap-check COMPACT_LAYOUT_DIR=$(STRAP_CASE_DIR) \
+	  COMPACT_FLOW_CONFIG=tests/cases/router_faults/config_vD.mk > $(STRAP_CASE_DIR).strap_check.log 2>&1; then \
+	  echo "strap check passed straps that end 0.6 um above top-edge pins"; exit 1; \
+	fi
+	grep '^FAIL' $(STRAP_CASE_DIR).strap_check.log
+	grep -q 'u_imem.u_slot0.u_macro din0\[20\]: VSS strap at x 276.120-277.720 ends 0.600 um' $(STRAP_CASE_DIR).strap_check.log
+	@echo "strap check failed trial vD's grid, as it must"
+
 # the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run, and
 # the level's flow
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json

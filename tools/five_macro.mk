@@ -89,6 +89,11 @@ five-macro-routed-image: $(FIVE_NETLIST)
 five-macro-clock-report: $(FIVE_NETLIST)
 	$(FIVE_LAYOUT) clock-report
 
+# the grid's straps against the macros' top-edge pins
+.PHONY: five-macro-strap-check
+five-macro-strap-check: $(FIVE_NETLIST)
+	$(FIVE_LAYOUT) pnr-strap-check
+
 # the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run, and
 # the level's flow
 FIVE_DESIGN := $(FIVE_DIR)/design.json

@@ -30,7 +30,7 @@ LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_ROUTE_FLOW = $(LAYOUT_FLOW_COMMAND) NUM_CORES=$(LAYOUT_ROUTE_THREADS) \
   LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
 
-.PHONY: pnr pnr-floorplan pnr-place pnr-def pnr-check pnr-check-cases pnr-image pnr-clean
+.PHONY: pnr pnr-floorplan pnr-place pnr-def pnr-check pnr-check-cases pnr-strap-check pnr-image pnr-clean
 .PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-routed-image clock-report clock-report-cases
 
 pnr: pnr-def pnr-check
@@ -86,7 +86,7 @@ FLOORPLAN_SETTINGS := DESIGN_NAME DESIGN_NICKNAME PLATFORM CORNERS SLOW_LIB_FILE
   ADDITIONAL_LEFS ADDITIONAL_GDS CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_AREA TARGET_UTILIZATION \
   UTILIZATION_TOLERANCE CORE_AREA DIE_AREA FOOTPRINT_TCL MACRO_PLACEMENT_TCL MACRO_CHANNEL MACRO_HALO NORTH_BAND \
   STREAM_BAND MACRO_TOP_PITCH MACRO_TOP_OFFSET IO_CONSTRAINTS SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH \
-  WEST_PIN_PITCH TAPCELL_TCL PDN_TCL STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_PITCH MIN_ROUTING_LAYER \
+  WEST_PIN_PITCH TAPCELL_TCL PDN_TCL STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_PITCH MACRO_TOP_STRAP_HALO MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POST_FLOORPLAN_TCL $(FLOORPLAN_PLAN_SETTINGS)
 # a flow configuration with an outline plan of its own names its scripts and settings here
 FLOORPLAN_PLAN_FILES ?=
@@ -157,6 +157,11 @@ pnr-check-cases: $(LAYOUT_VIEWS)
 	else \
 	  grep '^FAIL' $(LAYOUT_DIR)/placed_bad.log; echo "placed check failed the bad design, as it must"; \
 	fi
+
+# the grid's straps must leave room for a met4 jog above every connected pin on a macro's top edge
+pnr-strap-check: pnr-floorplan
+	STRAP_CHECK_ODB=$(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb $(LAYPNR) -exit -no_init -threads 1 checks/strap_ends.tcl \
+	  > $(LAYOUT_DIR)/strap_check.log 2>&1; status=$$?; grep '^FAIL\|^PASS\|^strap check' $(LAYOUT_DIR)/strap_check.log; exit $$status
 
 # openroad draws the picture, because laypnr draws none
 pnr-image: $(LAYOUT_PLACED_DEF)
