@@ -74,16 +74,17 @@ ci-placed-check: pnr-check pnr-check-cases
 ci-own-cases: scan-cases xcheck-rtl xcheck-cases power-breakdown-cases five-macro-bank-trace-cases
 
 # the compact derivative with its power patch through placement: the placed check and its bad cases, the
-# spare report, the early sign-off and the equivalence of the placed netlist with its chains, and the
-# macro ports' gates against the stricter SRAM models
+# spare report, the early sign-off, the equivalence of the placed netlist with its chains, the macro ports'
+# gates against the stricter SRAM models, and the grid's straps against the macros' top-edge pins with
+# trial vD's grid as the bad case
 ci-compact: compact-place compact-check-cases compact-placed-spares compact-early compact-equiv-placed compact-pr01 \
-  compact-pr01-cases
+  compact-pr01-cases compact-strap-check compact-strap-check-cases
 
 # the five-macro derivative through placement: the placed check and its bad cases, the spare report, the
 # port band count's bad case, the early sign-off and the equivalence of the placed netlist with its chains,
 # and the banked data memory against the stricter SRAM models with its bad cases
 ci-five-macro: five-macro-place five-macro-check-cases five-macro-placed-spares five-macro-port-band-cases \
-  five-macro-early five-macro-equiv-placed five-macro-banked five-macro-banked-cases
+  five-macro-strap-check five-macro-early five-macro-equiv-placed five-macro-banked five-macro-banked-cases
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure

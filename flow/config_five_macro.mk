@@ -27,6 +27,11 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps_compact.tcl
 export ROUTING_ONLY_GAP = 60
 export ROW_MIN_WIDTH = 30
 
+# The grid's met4 straps over the north band stopped 0.6 um above some of the instruction macros' top-edge
+# pins, where no track lets the router reach them (runs/router_faults.rst), so the straps keep 2 um clear
+# of every macro's top edge.
+export MACRO_TOP_STRAP_HALO = 2
+
 # 150 south pins in the hub's order from the south-west corner, every 11th met2 track
 export SOUTH_PIN_START = 12.0
 export SOUTH_PIN_PITCH = 5.06

@@ -15,5 +15,12 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # sram supply pins on met4 join the met5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} -grid_over_boundary
+# Where a met5 strap crosses a macro row's top edge, the met4 straps reaching down to it end 0.6 um over
+# the pins there, and the router finds no track to reach those pins. MACRO_TOP_STRAP_HALO keeps the core
+# straps that far above every macro's top edge, so they end at their first via instead.
+set sram_halo {}
+if {[info exists ::env(MACRO_TOP_STRAP_HALO)]} {
+  set sram_halo [list -halo [list 0 0 0 $::env(MACRO_TOP_STRAP_HALO)]]
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} -grid_over_boundary {*}$sram_halo
 add_pdn_connect -grid sram -layers {met4 met5}
