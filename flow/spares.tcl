@@ -185,13 +185,21 @@ foreach bottom [lsort -integer [dict keys $macro_rows]] {
     lappend edges [expr {[lindex $macro 0] - $halo}] [expr {[lindex $macro 1] + $halo}]
   }
   lappend edges [$core xMax]
+  # a gap wider than the grid's limit, such as a row end that holds logic, gets a column of the bands'
+  # groups at each pitch
   foreach {x0 x1} $edges {
     if {$x1 - $x0 < $group_width} {
       continue
     }
-    for {set step 1} {$step <= $count} {incr step} {
-      lappend centres [list channel [expr {($x0 + $x1) / 2}] [expr {$below + $step * $span / ($count + 1)}] \
-        [expr {($x1 - $x0 - $group_width) / 2}] [expr {$span / ($count + 1) / 2}]]
+    set gap_columns [expr {max(1, int(ceil(double($x1 - $x0) / $limit)))}]
+    set gap_pitch [expr {($x1 - $x0) / $gap_columns}]
+    set kind [expr {$gap_columns > 1 ? "band" : "channel"}]
+    for {set column 0} {$column < $gap_columns} {incr column} {
+      for {set step 1} {$step <= $count} {incr step} {
+        lappend centres [list $kind [expr {$x0 + $column * $gap_pitch + $gap_pitch / 2}] \
+          [expr {$below + $step * $span / ($count + 1)}] [expr {($gap_pitch - $group_width) / 2}] \
+          [expr {$span / ($count + 1) / 2}]]
+      }
     }
   }
 }
