@@ -11,11 +11,12 @@ from pathlib import Path
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 TOLERANCE_MW = 0.1
 
-# port names of the kit's macros as this design uses them
+# port names of the kit's macros as this design uses them, the data memory's 512x32 banks apart
 PORT_NAMES = {
     "sky130_sram_2kbyte_1rw1r_32x512_8": ("write", "fetch"),
     "sky130_sram_1kbyte_1rw1r_8x1024_8": ("port 0", "read"),
 }
+DATA_BANK_PORT_NAMES = ("port 0", "read")
 
 PHYSICAL_CELL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode|fakediode)")
 SYNTHESIZED_GATE = re.compile(r"_\d+_")
@@ -717,8 +718,12 @@ def breakdown(folder):
     rows = read_instances(folder / "power" / "instances.tsv")
     activity = read_activity(folder / "activity" / "activity.tcl")
     periods = read_clock_periods(folder / "power" / "mode.sdc")
-    macro_paths = [folder / "power" / "macro0.lib", folder / "power" / "macro1.lib"]
-    paths = [path for path in liberty_paths(folder) if path.name not in ("macro0.lib", "macro1.lib")]
+    # one macro Liberty file for each master that the level uses
+    macro_paths = sorted((folder / "power").glob("macro[0-9].lib"))
+    if not macro_paths:
+        fail(f"{folder / 'power'}: no macro Liberty file")
+    paths = [path for path in liberty_paths(folder) if path not in macro_paths and path.name not in
+             {macro.name for macro in macro_paths}]
     cells, energy_units = load_cells(paths + macro_paths, macro_paths)
     netlist = read_netlist(folder / "layout" / "final.v")
     connectivity = Connectivity(netlist, cells, folder / "layout" / "final.v")
@@ -773,6 +778,8 @@ def breakdown(folder):
         fixed_w += macro_mw[cell_name] * 1e-3
         macro_total += total
         names = PORT_NAMES.get(cell_name, ("port 0", "port 1"))
+        if instance.startswith("u_dmem."):
+            names = DATA_BANK_PORT_NAMES
         row = [instance, " / ".join(names)]
         clock_w = 0.0
         derived = True
