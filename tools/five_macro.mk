@@ -57,7 +57,8 @@ FIVE_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(FIVE_LAYOUT_
   PLACE_PLAN_FILES="flow/data_banks.tcl flow/clock_gates.tcl" \
   PLACE_PLAN_SETTINGS="SPARES_A1_GROUPS SPARES_BAND_GATES SPARES_CHANNEL_GATES PRE_GLOBAL_PLACE_TCL BANK_PIN_BUFFER CHANNEL_FLOPS_PER_ROW \
     BANK_PIN_BUFFERS" \
-  CTS_PLAN_SETTINGS="MACRO_CLOCK_SIBLING_DISTANCE CLOCK_GATES_AT_CENTRE"
+  CTS_PLAN_SETTINGS="MACRO_CLOCK_SIBLING_DISTANCE CLOCK_GATES_AT_CENTRE" \
+  ROUTE_PLAN_FILES=flow/clock_slew.tcl ROUTE_PLAN_SETTINGS="CLOCK_SLEW_LIMIT CLOCK_SLEW_LIBS CLOCK_SLEW_SDC TYPICAL_RCX_RULES"
 
 .PHONY: five-macro-floorplan five-macro-place five-macro-cts five-macro-grt five-macro-final five-macro-gds \
   five-macro-routed-image five-macro-clock-report five-macro-image

@@ -111,8 +111,11 @@ GRT_FILES := flow/route.tcl flow/antennas.tcl
 GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL MET1_ADJUSTMENT MET2_ADJUSTMENT MET3_ADJUSTMENT MET4_ADJUSTMENT \
   POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_RESULTS := 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
-ROUTE_FILES := flow/antenna_check.tcl
-ROUTE_SETTINGS := POST_DETAIL_ROUTE_TCL
+# a flow configuration with checks of its own after detailed routing names their scripts and settings here
+ROUTE_PLAN_FILES ?=
+ROUTE_PLAN_SETTINGS ?=
+ROUTE_FILES := flow/antenna_check.tcl $(ROUTE_PLAN_FILES)
+ROUTE_SETTINGS := POST_DETAIL_ROUTE_TCL $(ROUTE_PLAN_SETTINGS)
 FINAL_RESULTS := 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final_slow.spef \
   6_final_fast.spef
 FINAL_FILES := flow/final_timing.tcl
