@@ -52,3 +52,12 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/data_banks.tcl
 export MACRO_CLOCK_SIBLING_DISTANCE = 300
 export CLOCK_GATES_AT_CENTRE = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -buf_list "sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16"
+
+# routing: after the antenna check, the drivers of register clock pins over 140 ps at tt on the routed
+# wires are sized up, because the tree step only estimates the wires and sign-off allows 150 ps
+# (runs/five_macro.rst)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_slew.tcl
+export CLOCK_SLEW_LIMIT = 0.140
+export CLOCK_SLEW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB_FILES)
+export CLOCK_SLEW_SDC = $(PROJECT_DIR)/constraints/maizuru_dsp_func.sdc
+export TYPICAL_RCX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
