@@ -135,6 +135,70 @@ The layouts were made with ``make compact-final COMPACT_LAYOUT_DIR=build/router_
 COMPACT_FLOW_CONFIG=tests/cases/router_faults/config_vD.mk LAYOUT_ROUTE_THREADS=4 LAYOUT_THREADS=4``, and
 the same with vD_halo and config_vD_halo.mk.
 
+Compact derivative with the fix
+-------------------------------
+
+With ``MACRO_TOP_STRAP_HALO`` set in flow/config_compact.mk the level was laid out again from its
+unchanged netlist (compact-halo-layout-1, ``make compact-layout``) and signed off with ``--record``
+(compact-signoff-7). Its grid differs from compact-signoff-5's in the 18 stubs alone, but the placement,
+trees and routes all changed. The first global route exceeded the adjusted capacity by 981 tracks on
+953 gcell edges, all with free tracks left, and detailed routing finished with 0 violations. The antenna
+check left one data-row pin (u_dmem.u_lane1.u_macro addr1[8]) over the limit after routing its net again
+and put a buffer beside it. The strap check passes on the level's grid (296 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - compact-signoff-5 (release 1.5)
+     - compact-signoff-7
+     - Goal or limit
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed (record renewed)
+     -
+   * - workload power at tt
+     - 64.358 mW
+     - 64.230 mW
+     - at most 68.0 mW
+   * - setup at ss, func and shift
+     - +2.169 ns, +5.003 ns
+     - +1.837 ns, +4.583 ns
+     - at least +0.6 ns in func
+   * - hold at ff, func and shift
+     - +0.124 ns, +0.124 ns
+     - +0.093 ns, +0.093 ns
+     - repaired, 0.05 ns uncertainty
+   * - die
+     - 3,263,049.5 um2
+     - 3,263,049.5 um2
+     - at most 3,270,000 um2
+   * - IR drop
+     - 4.33 mV (0.240%)
+     - 4.33 mV (0.240%)
+     - at most 3%
+   * - clock slew, port skew
+     - 146.8 ps, 0.157 ns
+     - 108.4 ps, 0.180 ns
+     - at most 150 ps
+   * - core_clk at the registers at ss, clock report
+     - 2.921 ns mean, 0.162 ns spread
+     - 3.084 ns mean, 0.195 ns spread, macro pins 3.077 to 3.328 ns
+     - within 0.25 ns
+   * - spares
+     - 63 groups, 2.07%, 183.9 um
+     - 63 groups, 2.06%, 183.5 um
+     - about 2%, at most 200 um apart
+   * - scan chains
+     - 1,441, 1,440, 1,440, 1,440
+     - 1,441, 1,440, 1,440, 1,440
+     - within one flop
+
+The project's own checks pass on the new layout: equivalence of the routed netlist with the patched RTL,
+scan shift through all four chains, the four-state reset check, the spare report and the clock report.
+The power breakdown gives 10.216 mW for the macros, 7.184 mW for the clock network, 7.765 mW for the
+flops and 9.065 mW for combinational cells.
+
 Failed or not checked
 ---------------------
 
@@ -147,7 +211,7 @@ Failed or not checked
   pin (u_dmem.u_lane1.u_macro addr1[8]) stayed over the sign-off antenna limit. The second build, whose
   results are the ones above, ran with that commit's hook, which put a buffer beside the pin. The fixed
   layout's clean antenna result therefore rests on that buffer.
-- Sign-off was not run on the fixed layout. The trimmed stubs had no via, so the grid's drop should not
-  change, but it was not measured.
+- Trial vD's fixed layout was not signed off; the compact derivative's own layout with the fix was
+  (compact-signoff-7, above), and its IR drop is unchanged.
 - Why the grid step keeps stubs without a via at all, while it trims them once the halo is set, was not
   looked into.

@@ -46,16 +46,31 @@ maizuru_dsp_a1,timed_endpoints,29415
 maizuru_dsp_a1,wire_length_um,2.03971e+06
 maizuru_dsp_compact,bench_ingest_words_per_cycle,1
 maizuru_dsp_compact,bench_macs_per_cycle,2
-maizuru_dsp_compact,cell_area_um2,330700
+maizuru_dsp_compact,cell_area_um2,332599
 maizuru_dsp_compact,core_area_um2,3.18556e+06
 maizuru_dsp_compact,die_area_um2,3.26305e+06
 maizuru_dsp_compact,excepted_endpoints,636
 maizuru_dsp_compact,exceptions,18
-maizuru_dsp_compact,hold_slack_ns,0.124255
+maizuru_dsp_compact,hold_slack_ns,0.093422
 maizuru_dsp_compact,max_delays_ns,12
 maizuru_dsp_compact,period_ns,12
-maizuru_dsp_compact,power_mw,64.3584
-maizuru_dsp_compact,setup_slack_ns,2.16949
+maizuru_dsp_compact,power_mw,64.2295
+maizuru_dsp_compact,setup_slack_ns,1.83667
 maizuru_dsp_compact,synth_cells,24768
 maizuru_dsp_compact,timed_endpoints,29383
-maizuru_dsp_compact,wire_length_um,2.0673e+06
+maizuru_dsp_compact,wire_length_um,2.07514e+06
+maizuru_dsp_five_macro,bench_ingest_words_per_cycle,1
+maizuru_dsp_five_macro,bench_macs_per_cycle,2
+maizuru_dsp_five_macro,cell_area_um2,327859
+maizuru_dsp_five_macro,core_area_um2,2.76359e+06
+maizuru_dsp_five_macro,die_area_um2,2.83717e+06
+maizuru_dsp_five_macro,excepted_endpoints,700
+maizuru_dsp_five_macro,exceptions,18
+maizuru_dsp_five_macro,hold_slack_ns,0.115448
+maizuru_dsp_five_macro,max_delays_ns,12
+maizuru_dsp_five_macro,period_ns,12
+maizuru_dsp_five_macro,power_mw,60.8527
+maizuru_dsp_five_macro,setup_slack_ns,2.04911
+maizuru_dsp_five_macro,synth_cells,24880
+maizuru_dsp_five_macro,timed_endpoints,29311
+maizuru_dsp_five_macro,wire_length_um,1.94407e+06
