@@ -467,6 +467,74 @@ inputs, the setup guard, every use of read data following an access, and every g
 reset and held open by scan_en in shift. Two items were left to watch in the layout: the FIFO entries'
 gates need trees of their own, and the inbound entries' hold from s_axis_tdata was 0.133 ns at ff.
 
+Five-macro derivative review
+===========================
+
+The five-macro derivative, in its first form with the banks in the middle of the data row, the stream
+logic on both sides of them, the south pins at the compact derivative's pitch and the same-edge
+forwarding unchanged, was reviewed with the requirements, the whole plan, the RTL, the SRAM models and
+views, the power record and the earlier findings. The cases below changed the read port's behaviour,
+the floorplan, the pin file and two figures of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - FM-01
+     - A byte store to word 65 (bank 0) meets an outbound read of word 65 at the same edge. With four
+       lanes only lane 1 was written, the other lanes read cleanly and forwarding supplied lane 1. A bank
+       writes word 65 with wmask0 = 0010 while port 1 reads it, which leaves all 32 bits undefined, and
+       forwarding would replace only lane 1.
+     - serious
+     - An outbound read that meets a partial store to its word at the same edge is issued again at the
+       next edge. Full-word stores and inbound writes keep the forwarding. The wait and its bound are
+       stated in doc/interface.rst, "Five-macro derivative".
+     - ``make five-macro-banked`` against a stricter 512x32 model that flags a read meeting a masked
+       write of its word; in ``make five-macro-banked-cases`` a copy without the wait fails with that
+       flag in both banks. The locked testbench passes on the patched RTL and in sign-off
+   * - FM-02
+     - With the banks in the middle of the data row and the south pins spread over 2,125 um, every pin
+       under a bank reaches its logic sideways through a 40 um port band: about 140 to 152 nets at one
+       cut against about 150 met1 and met3 tracks.
+     - serious
+     - The banks stand at the east end of the data row, the stream logic in its west free width, and the
+       south pins every 5.06 um from x = 12 um under that region, in the hub's order.
+     - ``make five-macro-port-band`` at the first global route; it fails on a database without route
+       guides (``make five-macro-port-band-cases``)
+   * - FM-03
+     - The bank read pins lie 144 to 531 um from a bank's west edge, so the wire from a pin to a
+       multiplexer in the channel is 150 to 540 um, 95 to 118 fF against the macro's 27.6 fF output
+       limit.
+     - minor
+     - A buffer is fixed beside each of the 128 read pins, and the capture flops and bank registers are
+       fixed in the channel, before global placement.
+     - the electrical and slack checks of the sign-off run; the worst path of the SRAM read class
+       (runs/five_macro.rst)
+   * - FM-04
+     - The free width of the data row is 2,185 - 2 x 683.1 - 60 = 758.8 um, not 820 um.
+     - minor
+     - Corrected. With the 15 um routing-only east end it is 743.8 um, which the stream logic takes in
+       one region.
+     - the placed check's channels item
+   * - FM-05
+     - The expected 2.1 mW of data-port power assumes that a run of accesses stays in one bank. Spread
+       over both banks, the ports take about 4.2 mW and the level about 62.9 mW.
+     - minor
+     - Bit 9 is chosen from the workload run's address trace, recorded before the memory RTL was
+       written: 11,274 clocked bank port cycles against 14,945 for bit 0.
+     - runs/five_macro_bank_trace.rst and the power table of runs/five_macro.rst
+
+Also found sound: the macro and cell areas at 60% and a die of about 2,837,200 um2 under the goal,
+back-to-back accesses to different banks on either port with a closing edge for each bank port, a write
+and a read of different words or banks at one edge, full-word stores and inbound writes meeting a read,
+the gates in either reset and under scan_en, the power-up state of the new flops, the 5.06 ns half-cycle
+budget, the select slack through the bank decode and IR drop of about 22.6 mV against 27 mV.
+
 Model findings
 ==============
 

@@ -558,3 +558,24 @@ pending (at THREADS = 6, four contending threads with their two idle slots next 
 with one idle slot), so a long inbound write can hold that thread back for the length of the write.
 Contending threads whose idle slots break every run of three never lose three cycles running, so none of
 them waits. A core reset returns the count of lost cycles to zero.
+
+Five-macro derivative
+=====================
+
+The five-macro derivative (``maizuru_dsp_five_macro``) keeps the compact derivative's ports and
+function, with the data memory in two banks of 512 32-bit words, word address bit 9 choosing the bank.
+A bank reads and writes whole words, and a byte or halfword store writes its word with a partial byte
+mask. An outbound read of a word that a partial store writes in the same cycle would return undefined
+data in every lane, so that read is not issued in that cycle. The read engine issues it again in the
+next cycle, and the read reply's data, beats and order are those of the compact derivative. Only the
+cycle in which its beats enter the outbound FIFO can be later.
+
+An outbound read and a full-word store or an inbound write of the same word in the same cycle return the
+new word, as in the other levels. A read and a write of different words, or of words in different banks,
+do not affect each other.
+
+The read waits for exactly as many cycles as follow one another with a partial store to its word. Each
+cycle's store comes from the packet of one thread, so the wait ends at the first slot whose packet does
+not store part of that word, which includes an idle slot and a squashed packet. It is therefore at most
+``THREADS - 1`` cycles unless every thread stores part of that word in every one of its packets, in which
+case it lasts for as long as they do.

@@ -802,6 +802,165 @@ compact-signoff-5 gives 64.358 mW, with 16.3 mW from the macro ports, 2.7 mW fro
 +2.169 ns in func mode at ss against the goal of +0.6 ns, and hold +0.124 ns at ff
 (runs/compact_power.rst).
 
+Five-macro derivative
+=====================
+
+The derivative ``maizuru_dsp_five_macro`` carries the compact derivative's function, revision A1 with the
+power patch, with the four 1024x8 data lanes replaced by two 512x32 banks (``sky130_sram_2kbyte_1rw1r_32x512_8``),
+the kit's denser macro. It is laid out from its own synthesis to GDS in its own build folder, with the
+flow configuration ``flow/config_five_macro.mk`` and the sign-off configuration
+``signoff/maizuru_dsp_five_macro.toml``, whose locked goals add a die of at most 2,850,000 um2, workload
+power of at most 63.0 mW at tt and setup of at least +0.6 ns in func mode at ss. The memory change is the
+patch ``eco/five_macro/rtl.patch``, applied after A1's and the power patch (eco/five_macro/README.rst).
+
+Banks
+-----
+
+Each bank holds 512 words of 32 bits and is chosen by word address bit 9. Port 0 of each bank serves the
+load/store slot and inbound writes under A1's arbitration, and port 1 serves outbound reads. Only the
+addressed bank's port is selected, a store's lane enables drive ``wmask0``, and a load reads the whole
+word. Each bank port keeps the compact derivative's clock gate, enabled by its select in this cycle or
+the previous one with ``scan_en`` as test enable. Each port registers the bank of its access, and a 2:1
+multiplexer in front of the capture flops picks that bank's read data.
+
+The bank bit sets the port power, because a run of accesses that stays in one bank keeps the other
+bank's gates closed. The workload run's address trace on the compact derivative's RTL, taken before the
+memory RTL was written, counts the clocked bank port cycles for every bit (runs/five_macro_bank_trace.rst).
+The trace covers the whole run, including the testbench's fill and read-back of the data memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank bit
+     - Port 0, bank 0 / 1
+     - Port 1, bank 0 / 1
+     - Clocked port cycles in 11,951
+   * - 9
+     - 7,254 / 2,480
+     - 514 / 1,026
+     - 11,274
+   * - 0
+     - 7,647 / 4,226
+     - 1,536 / 1,536
+     - 14,945
+
+Bit 9 gives the fewest of the ten bits and is used. The 3,671
+cycles saved are worth about 0.7 mW at 12.0 ns (27.6 pJ for the two edges of a clocked cycle).
+
+A bank selects the whole word for a byte or halfword store, and a port 1 read of that word at the same
+edge is undefined for every byte. An outbound read that meets a partial store to its word at the same
+edge is therefore not issued, and the packer offers it again at the next edge. Full-word stores and
+inbound writes keep the forwarding. doc/interface.rst, "Five-macro derivative", states the wait and its
+bound.
+
+Outline
+-------
+
+Utilization at start is defined as for A0 and is 60%. The level's synthesis gives 235,128.0 um2 of cells
+(24,879 cells without the macros, 5,633 flops and 32 clock gates), and the five macros take
+1,422,692 um2, so the core needs 2,763,034 um2. The instruction row still fixes the width at 2185.00 um,
+three macros and four 33.925 um gaps as in the compact derivative, so the height is 1264.55 um, and the
+site grid gives 4750 sites by 465 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - core
+     - 2185.00 x 1264.80 um (2,763,588 um2), origin (10.12, 10.88)
+   * - utilization at start
+     - 59.99%
+   * - aspect ratio
+     - 1.7275:1
+   * - die
+     - 2205.24 x 1286.56 um (2,837,173.6 um2), 12,826 um2 under the goal, 13.1% under the compact
+       derivative's and 34.5% under A0's
+   * - port band
+     - 42.58 um
+   * - data row
+     - y 53.46 to 470.00 um; west free width 743.80 um, bank 0, a 60 um channel, bank 1 and a 15 um east
+       end
+   * - middle band
+     - 328.66 um between the rows
+   * - instruction row
+     - y 798.66 to 1215.20 um, four gaps of 33.925 um
+   * - north band
+     - 60.48 um
+
+The rows keep the compact derivative's order and orientation, both mirrored about x with the long side
+south. A squarer outline would put an instruction macro over the middle band (design review CD-01). The
+banks stand at the east end of the data row, below the load/store slot, with their read-write data pins
+on their top edges facing it. The stream logic (FIFOs, parser, packer) takes the row's free width at its
+west end in one region. The east end is 15 um wide and carries routes only, for bank 1's read address and
+select on its east face. The middle band is 328.66 um high against the compact derivative's 404.56 um,
+because the data row's free width now holds the stream logic.
+
+Port band, pins and channel
+---------------------------
+
+The 150 south pins keep the hub's order from the south-west corner and stand every 11th met2 track, at
+5.06 um, from x = 12 um to about 766 um, under the stream logic, so that no stream net runs under the
+banks. The west pins keep A0's pitch, centred on the core.
+
+The port band under the banks then carries the banks' port 1 read data to the channel and bank 1's read
+address to the east end. ``make five-macro-port-band`` counts, on the globally routed design, the nets
+whose route guides on met1 or met3 cross each 10 um cut of the band under the banks, against the band's
+met1 and met3 tracks less the router's adjustments (125 of 187). The worst cut carries 84 nets, 67%
+(five-macro-layout-3). The count fails on a database without route guides
+(``make five-macro-port-band-cases``). The nets across each macro row, counted as for the compact
+derivative (``make five-macro-row-crossings``), take 3% of the data row's gap tracks and 49% of the
+instruction row's (compact derivative 28% and 43%).
+
+Each bank's read data pins lie 144 to 531 um from its west edge, so the same bit of the two banks is 150
+to 540 um from the channel, about four times the wire that the macro's 27.6 fF output limit allows.
+Each of the 128 read pins therefore gets a buffer (buf_4) fixed at the free row site nearest it before
+global placement (``flow/data_banks.tcl``). The 64 capture flops and the two bank registers are fixed in
+the channel before global placement as well, port 0's from the row's top down and port 1's from its
+bottom up, two to a row, and the placer brings the multiplexers to them. The half-cycle read has
+6.0 - 0.58 - 0.36 = 5.06 ns after the falling edge, of which the buffered wire was expected to take about
+1.2 ns.
+
+Power grid
+----------
+
+The grid keeps A0's straps, met4 at 36.8 um and met5 at 40.8 um. Both macro rows keep the straps 2 um
+clear of their top edges (``MACRO_TOP_STRAP_HALO``, runs/router_faults.rst). The supply sources are the
+east and west ends of the level's own 62 met5 straps (``signoff/maizuru_dsp_five_macro.power.toml``,
+generated by ``make five-macro-power-sources``). Scaled as for the compact derivative, 70 mW on 31 straps
+of each net gives 4.6 mA on the worst strap, and fed from both ends a 2185 um strap (38.9 ohm) drops
+4.6 x 38.9 / 8 = 22.5 mV against the block's 27 mV.
+
+Scan, spares and clocks
+-----------------------
+
+The four chains hold 1,438, 1,437, 1,437 and 1,437 flops, spares included.
+
+The spare grid follows the compact derivative's rules and mixes. The data row's west end is 734 um wide
+between the core edge and bank 0's halo and holds logic, so a gap wider than the grid's 195 um limit gets
+a column of the bands' groups at each pitch, four columns of two groups there. That gives 58 groups,
+1.94% of the routed cell area, at most 183.5 um apart, with no cell more than 127.1 um from a group. With
+the west end's two channel groups alone the first layout left a cell 273.5 um from a group.
+
+The clock trees are built as in the compact derivative, from buf_4 to buf_16, with each macro port's
+gate fixed beside its clock pin before global placement and its clock input joined to the tree after it
+is built. After routing, the level's route stage extracts the design at tt and sizes up the driver of
+every register clock pin over 140 ps, against sign-off's 150 ps (``flow/clock_slew.tcl``). The routed
+core_clk tree reaches its flops at 2.871 ns on average at the slow corner with a spread of 0.178 ns, and
+the macro pins at 2.744 to 2.987 ns, within 0.25 ns of that mean (five-macro-layout-4).
+
+Expected figures
+----------------
+
+An access clocks one 512x32 port (27.6 pJ for its two edges) instead of four 1024x8 ports (75.1 pJ). The
+compact derivative's data ports took 5.6 mW of its 64.4 mW (compact-signoff-5). With bit 9 they were
+expected near 2.3 mW, and the level near 61 mW against the goal of 63.0 mW.
+
+The recording run five-macro-signoff-4 gives 60.853 mW, with the data ports at 2.2 mW, setup
++2.049 ns in func mode at ss, hold +0.115 ns at ff in both modes and IR drop 4.62 mV
+(runs/five_macro.rst). The banks' half-cycle reads leave +3.149 ns (port 1) and +3.399 ns (port 0), with
+0.70 ns in the pin buffer and the wire to the channel.
+
 Verification at every clock ratio
 =================================
 

@@ -8,7 +8,7 @@ load/store slot. Three 512x32 SRAMs hold 512 packets and four 1024x8 SRAMs hold 
 engine on a 50 MHz fabric clock loads programs and data, controls threads, answers reads and carries
 thread messages out, through two 64-bit AXI4-Stream ports and asynchronous FIFOs.
 
-The block is implemented flat at four levels:
+The block is implemented flat at five levels:
 
 | Level | What it is | Picture |
 |---|---|---|
@@ -16,6 +16,7 @@ The block is implemented flat at four levels:
 | `maizuru_dsp_a1` | revision A1, a fairness rule on data-memory port 0 and per-thread replay flags, as a metal-only change built from A0's spare cells | runs/maizuru_dsp_a1_routed.png |
 | `maizuru_dsp_100mhz` | A1's function synthesized and laid out again for a 10.0 ns core clock at A0's outline, macros and pins | runs/maizuru_dsp_100mhz_routed.png |
 | `maizuru_dsp_compact` | A1's function with clock gates on its macro ports and FIFO entries, synthesized and laid out again at 12.0 ns in a 1.5:1 outline at 60% utilization, with a die about 25% smaller than A0's and 24% less workload power | runs/maizuru_dsp_compact_routed.png |
+| `maizuru_dsp_five_macro` | the compact derivative's function with the data memory in two 512x32 banks, laid out again at 60% utilization, with a die 13% smaller than the compact derivative's and 60.9 mW of workload power | runs/maizuru_dsp_five_macro_routed.png |
 
 ![Routed layout](runs/maizuru_dsp_routed.png)
 
@@ -24,31 +25,33 @@ The block is implemented flat at four levels:
 A0's figures come from run signoff-5 (the layout of route-t6-5, scripts of commit c0521bd), A1's from
 signoff-a1-1 (the change of eco-a1-1 on that layout, commit 9e979e1), the grade's from g100-signoff-2
 (layout g100-layout-3, commit ee7ae8d; coverage and mutants from g100-signoff-4 on commit 482ebfe) and the
-derivative's from compact-signoff-5 (layout compact-power-layout-5 with the power patch, commit 8b7080e),
-unless another run is named. Every release run since has given the same figures to the last digit,
-release 1.5 included. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
+compact derivative's from compact-signoff-7 (layout compact-halo-layout-1, the power patch with the grid's
+straps kept clear of the macros' top edges, commit d194775) and the five-macro derivative's from
+five-macro-signoff-4 (layout five-macro-layout-4, commit d194775), unless another run is named. For A0,
+A1 and the grade every release run since has given the same figures to the last digit, release 1.5
+included. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
 drop) are estimates.
 
-| Target | Specification | A0 | A1 | 100 MHz grade | Compact derivative | Run |
-|---|---|---|---|---|---|---|
-| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV (derivative: at least +0.6 ns in func) | +2.131 ns (func), +3.470 ns (shift) | +0.547 ns (func), +3.470 ns (shift) | +0.494 ns at 10.0 ns (func), +2.896 ns (shift) | +2.169 ns (func), +5.003 ns (shift) | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-5 |
-| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty, repaired in both modes | +0.073 ns (func), +0.073 ns (shift) | +0.073 ns, +0.073 ns | +0.102 ns, +0.102 ns | +0.124 ns, +0.124 ns | as above |
-| fab_clk and crossings | 20.0 ns, asynchronous, 0.6 ns uncertainty | met; 7 of 7 crossing items | met; 7 of 7 | met; 7 of 7 | met; 7 of 7 | as above |
-| port budgets | stream 8.0 ns in and out, events and resets 5.4 ns | met | met | met; events and core_rst_n use at most 2.5 of their 4.24 ns | met | as above |
-| utilization at start | 45% (derivative 60%) | 45.01% | same cells | 45.06% | 59.68% with the outline of 59.95% kept | place-t6-5, g100-layout-3, compact-power-layout-5 |
-| outline | 1.25:1, long side south, die at most 4,330,000 um2 (derivative 1.5:1, at most 3,270,000 um2) | die 2323.46 x 1863.20 um, 4,329,070.7 um2 | unchanged (frozen) | A0's outline, macros and pins | die 2205.24 x 1479.68 um, 3,263,049.5 um2; core 1.499:1 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-5 |
-| layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | as above |
-| static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343%, estimate | 0.407% (7.33 mV), estimate | 0.240% (4.33 mV), estimate | as above |
-| scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; passes | 1,453, 1,453, 1,453, 1,452; passes | 1,441, 1,440, 1,440, 1,440; passes | signoff-5, eco-a1-1, g100-layout-3, compact-power-layout-5 |
-| spares | at most 200 um apart, about 2% of cell area | 97 groups, 194.6 um, 2.06%, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 cells left | 95 groups, 195.2 um, 1.93% | 63 larger groups, 183.9 um, 2.07% | route-t6-5, eco-a1-1, g100-layout-3, compact-power-layout-5 |
-| revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty; frozen placement, base layers, trees, pins and outline | A1's function synthesized; routed netlist equivalent to the patched RTL | A1's function with the power patch; routed netlist equivalent to that RTL | eco-a1-1, signoff-a1-1, g100-signoff-2, compact-signoff-5 |
-| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | 2.0; 1.0 at the port's own rate | 2.0; 1.0 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-5 |
-| size (cells of the synthesized netlist without the seven SRAM macros, as the sign-off command counts them; the synthesis script's own count adds the macros) | planned 26,150 cells, ceiling 52,300 | 25,939 (25,946) | 26,065 from A1's own synthesis (26,072); layout as A0 with spares | 26,437 for 10.0 ns (26,444) | 24,768 (24,775), the FIFO entries without their hold multiplexers | as above |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | the same | the same | as above |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 93.3%, 100% of control | the same | the same at 10.0 ns | the same | signoff-5, signoff-a1-1, g100-signoff-4, compact-signoff-5 |
-| clock insertion at ss | the grade's aim: below A0's 3.4 ns | 3.123 ns mean at the registers, 0.220 ns spread | as A0 | 3.486 ns, 0.238 ns spread; aim missed | 2.921 ns, 0.162 ns spread | clock report of signoff-8, g100-layout-3, compact-power-layout-5 |
-| clock skew | registers at ports within 2% of the period or 300 ps | 0.229 ns port skew, 0.288 ns clock skew | the same | 0.235 ns, 0.352 ns | 0.157 ns, 0.231 ns | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-5 |
-| power at tt, workload | derivative: at most 68.0 mW | 85.2 mW, 56.5 mW of it in the SRAMs, estimate | 85.2 mW, estimate | 100.7 mW, estimate (macros at 7.2 and 3.6 mW) | 64.4 mW, estimate (84.7 mW before the power patch) | as above |
+| Target | Specification | A0 | A1 | 100 MHz grade | Compact derivative | Five-macro derivative | Run |
+|---|---|---|---|---|---|---|---|
+| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV (derivatives: at least +0.6 ns in func) | +2.131 ns (func), +3.470 ns (shift) | +0.547 ns (func), +3.470 ns (shift) | +0.494 ns at 10.0 ns (func), +2.896 ns (shift) | +1.837 ns (func), +4.583 ns (shift) | +2.049 ns (func), +4.836 ns (shift) | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
+| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty, repaired in both modes | +0.073 ns (func), +0.073 ns (shift) | +0.073 ns, +0.073 ns | +0.102 ns, +0.102 ns | +0.093 ns, +0.093 ns | +0.115 ns, +0.115 ns | as above |
+| fab_clk and crossings | 20.0 ns, asynchronous, 0.6 ns uncertainty | met; 7 of 7 crossing items | met; 7 of 7 | met; 7 of 7 | met; 7 of 7 | met; 7 of 7 | as above |
+| port budgets | stream 8.0 ns in and out, events and resets 5.4 ns | met | met | met; events and core_rst_n use at most 2.5 of their 4.24 ns | met | met | as above |
+| utilization at start | 45% (derivatives 60%) | 45.01% | same cells | 45.06% | 59.68% with the outline of 59.95% kept (compact-power-layout-5, same netlist) | 59.99% | place-t6-5, g100-layout-3, compact-power-layout-5, five-macro-layout-4 |
+| outline | 1.25:1, long side south, die at most 4,330,000 um2 (compact 1.5:1, at most 3,270,000 um2; five-macro at most 2,850,000 um2) | die 2323.46 x 1863.20 um, 4,329,070.7 um2 | unchanged (frozen) | A0's outline, macros and pins | die 2205.24 x 1479.68 um, 3,263,049.5 um2; core 1.499:1 | die 2205.24 x 1286.56 um, 2,837,173.6 um2 against at most 2,850,000; core 1.7275:1 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
+| layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | as above |
+| static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343%, estimate | 0.407% (7.33 mV), estimate | 0.240% (4.33 mV), estimate | 0.256% (4.62 mV), estimate | as above |
+| scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; passes | 1,453, 1,453, 1,453, 1,452; passes | 1,441, 1,440, 1,440, 1,440; passes | 1,438, 1,437, 1,437, 1,437; passes | signoff-5, eco-a1-1, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
+| spares | at most 200 um apart, about 2% of cell area | 97 groups, 194.6 um, 2.06%, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 cells left | 95 groups, 195.2 um, 1.93% | 63 larger groups, 183.5 um, 2.06% | 58 groups, 183.5 um, 1.94% | route-t6-5, eco-a1-1, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
+| revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty; frozen placement, base layers, trees, pins and outline | A1's function synthesized; routed netlist equivalent to the patched RTL | A1's function with the power patch; routed netlist equivalent to that RTL | the compact derivative's function with the banked data memory; routed netlist equivalent to that RTL | eco-a1-1, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
+| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | 2.0; 1.0 at the port's own rate | 2.0; 1.0 | 2.0; 1.0 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
+| size (cells of the synthesized netlist without the seven SRAM macros, as the sign-off command counts them; the synthesis script's own count adds the macros) | planned 26,150 cells, ceiling 52,300 | 25,939 (25,946) | 26,065 from A1's own synthesis (26,072); layout as A0 with spares | 26,437 for 10.0 ns (26,444) | 24,768 (24,775), the FIFO entries without their hold multiplexers | 24,880 (24,885) | as above |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | the same | the same | the same | as above |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 93.3%, 100% of control | the same | the same at 10.0 ns | the same | 100% lines, 99.66% branches; 93.3%, 100% of control | signoff-5, signoff-a1-1, g100-signoff-4, compact-signoff-7, five-macro-signoff-4 |
+| clock insertion at ss | the grade's aim: below A0's 3.4 ns | 3.123 ns mean at the registers, 0.220 ns spread | as A0 | 3.486 ns, 0.238 ns spread; aim missed | 3.084 ns, 0.195 ns spread | 2.871 ns, 0.178 ns spread | clock report of signoff-8, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
+| clock skew | registers at ports within 2% of the period or 300 ps | 0.229 ns port skew, 0.288 ns clock skew | the same | 0.235 ns, 0.352 ns | 0.180 ns, 0.262 ns | 0.220 ns, 0.267 ns | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
+| power at tt, workload | compact at most 68.0 mW, five-macro at most 63.0 mW | 85.2 mW, 56.5 mW of it in the SRAMs, estimate | 85.2 mW, estimate | 100.7 mW, estimate (macros at 7.2 and 3.6 mW) | 64.2 mW, estimate (84.7 mW before the power patch) | 60.9 mW against at most 63.0 mW, estimate | as above |
 
 Size. The customer's text estimated about 37,000 cells. The first synthesis gave 26,152 at six threads,
 the largest accepted count, because the plan's unit estimates assumed a larger register file, stream
@@ -57,43 +60,48 @@ cells, and the locked cells limit of 52,300 is twice that. No logic was added or
 
 ## Status
 
-Release 1.5 is commit 6f566a4. `make release` on a clean checkout of it rebuilt all four levels from the
-committed files and gave `SIGNOFF PASS` under the release bars for maizuru_dsp (30 passed, run
-signoff-12), maizuru_dsp_a1 (31 passed, signoff-a1-8), maizuru_dsp_100mhz (30 passed, g100-signoff-7)
-and maizuru_dsp_compact (30 passed, compact-signoff-6), with 27 of 27 of the project's own steps passing.
-`make handoff` in the same clone built and checked the views of all four levels (handoff-6). All four
-designs are signed off (runs/release_1_5.rst). The release adds the compact derivative's power patch:
-clock gates on its fourteen macro ports, each enabled by the port's select in this cycle or the previous
-one, and on its sixteen FIFO entries. The derivative meets its new goals with 64.358 mW at tt against at
-most 68.0 mW (84.7 mW in release 1.4) and +2.169 ns of setup against at least +0.6 ns
-(runs/compact_power.rst). Later commits change documents and run records only.
+The five-macro derivative `maizuru_dsp_five_macro` is signed off: SIGNOFF PASS with 29 passed in the
+recording run five-macro-signoff-4 (commit d194775), with 60.853 mW of workload power against at most
+63.0 mW, setup +2.049 ns against at least +0.6 ns and a die of 2,837,173.6 um2 against at most
+2,850,000 um2 (runs/five_macro.rst, doc/plan.rst, "Five-macro derivative"). The compact derivative was laid
+out again with the grid's straps kept clear of the macros' top edges, which removed the cause of the
+router faults at its instruction macros' pins, and signed off again with its goals (compact-signoff-7,
+64.230 mW, setup +1.837 ns; runs/router_faults.rst). Release 1.5 (commit 6f566a4) is the last release;
+release 1.6, with all five levels, is being built from a clean checkout.
 
 Closed:
 
-- A0, A1 and the 100 MHz grade: signed off with every own check passing and their hand-off views checked.
-  Their netlists and final DEF files are equal byte for byte to release 1.4's.
-- The compact derivative: signed off at 12.0 ns with the die-area goal (3,263,049.5 against 3,270,000
-  um2) and, with its power patch, the power and setup goals (runs/compact_power.rst, doc/plan.rst,
-  sections "Compact derivative" and "Power recovery").
-- The PR-01 hazard of the macro ports' gates: a test with stricter SRAM models of its own passes on the
-  patch and fails on copies whose gates lack the previous cycle's select (in CI).
-- The testbench at every ratio of the two clocks, at four and five threads, and the bad cases of its own
-  checks (in CI).
+- A0, A1 and the 100 MHz grade: signed off in release 1.5 with every own check passing and their hand-off
+  views checked. Their scripts changed only where a setting of the derivatives selects the change, and
+  their grids are equal byte for byte to release 1.5's.
+- The compact derivative: signed off at 12.0 ns with its die-area, power and setup goals
+  (compact-signoff-7), with equivalence, scan shift, the four-state check, the spare report and the clock
+  report passing on its new layout.
+- The five-macro derivative: signed off with every goal, its routed netlist proved equal to its patched
+  RTL, scan shift, the four-state check, the spare report, the placed check with its two bad cases, the
+  clock report, the strap check and the power breakdown passing (five-macro-layout-4).
+- The banked data memory's read wait (design review FM-01): a unit test against a stricter 512x32 model
+  passes on the patch and fails on a copy without the wait, a copy with a bank port gated by its select
+  alone and a copy with wmask0 tied to all lanes (in CI).
+- The router faults at the instruction macros' top-edge pins: dead met4 strap stubs 0.6 um above the
+  pins; trial vD routes clean with the fix, and the strap check runs on both derivatives in CI.
+- The PR-01 hazard of the macro ports' gates, the testbench at every clock ratio and at four and five
+  threads, and the bad cases of the project's own checks (in CI).
 
 Open:
 
+- Release 1.6 is not yet recorded.
+- The locked testbench never takes the five-macro derivative's forwarding branch, because its same-word
+  reads meet byte stores, which now wait (99.66% of branches; the unit test covers it).
 - The grade's core_clk tree reaches the registers at 3.486 ns on average at the slow corner, 0.09 ns over
   the aim of staying below A0's 3.4 ns (runs/speed_grade.rst, tb/pending under g100-clock-insertion).
 - The SRAM timing, power and IR figures stay estimates, because the macros have typical views only.
 - THREADS = 4 runs skip three set-ups that need a fifth thread or an idle slot (tb/README.rst).
-- The derivative's middle band leaves its east end nearly empty at placement density 0.5. Lower densities
-  spread the stream band's logic too and made the global route and clock spread vary widely, so 0.5
-  stays (runs/compact_power.rst, "East end of the middle band").
-- Six trial layouts of the derivative left the same four metal-spacing faults at top-edge data pins of
-  the instruction macros, next to strap ends, and their cause was not found. The signed-off layout has
-  none (runs/compact_power.rst, "Layout").
+- The compact derivative's middle band leaves its east end nearly empty at placement density 0.5
+  (runs/compact_power.rst, "East end of the middle band").
 - The locked SRAM models cannot show an access left open by a stopped port clock, so the sign-off
-  mutant run sets aside mutants of the previous-select flops; the PR-01 test covers them.
+  mutant run sets aside mutants of the previous-select flops; the PR-01 test and the banked memory's test
+  cover them.
 - The control run allows one latency of 0 or 1 cycle for every thread-control command of a run, so a
   design that delays every command by exactly one cycle passes it. At a core period of 10.0 ns the
   outbound run's three core phases repeat one phase, and the fabric resets' ten offsets meet one core
@@ -113,7 +121,8 @@ Open:
 Design review: doc/design_review.rst. Specification: doc/interface.rst. Plan: doc/plan.rst. Integration:
 doc/integration.rst. Revision A1: eco/a1/README.rst. Speed grade: runs/speed_grade.rst. Compact
 derivative: runs/compact_derivative.rst. Its power recovery: runs/compact_power.rst and
-eco/compact/README.rst.
+eco/compact/README.rst. Router faults and the strap halo: runs/router_faults.rst. Five-macro derivative:
+runs/five_macro.rst, runs/five_macro_bank_trace.rst and eco/five_macro/README.rst.
 
 ## Using the repository
 
@@ -124,18 +133,21 @@ cases, synthesis and placement of A0, equivalence of its synthesized and placed 
 early sign-off, the placed-design check with the spare report and its A1 mapping, the project's own
 checks on their bad inputs with the power breakdown's, and the compact derivative with its power patch
 through placement with its placed-design check and that check's bad cases, its spare report, its early
-sign-off, the equivalence of its placed netlist with the patched RTL, and the test of its macro ports'
-clock gates against stricter SRAM models with that test's five bad cases. It takes about thirteen
-minutes (13 min 9 s on a clean clone of 851badd).
+sign-off, the equivalence of its placed netlist with the patched RTL, the test of its macro ports'
+clock gates against stricter SRAM models with that test's five bad cases and the strap check with trial
+vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
+and that check's bad cases, its spare report, the port band count's bad case, the strap check, its early
+sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data memory's unit
+test with its five bad cases.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at THREADS = 6 into build/synth |
 | `make pnr` | floorplan through detailed placement, placed DEF and the placed-design check |
 | `make pnr-gds` | clock trees, repair, routing, antennas, fill and GDS |
-| `make signoff` | every level: A0 from synthesis to GDS, the sign-off command and the project's own checks, then the A1 change on A0's routed database, its sign-off, equivalence, XOR, scan shift and four-state check, then the 100 MHz grade and the compact derivative, each from its own synthesis to GDS with its sign-off and own checks |
+| `make signoff` | every level: A0 from synthesis to GDS, the sign-off command and the project's own checks, then the A1 change on A0's routed database, its sign-off, equivalence, XOR, scan shift and four-state check, then the 100 MHz grade and both derivatives, each from its own synthesis to GDS with its sign-off and own checks |
 | `make release` | `make signoff` with the release bars of the sign-off command |
-| `make handoff` | the hand-off views of every level in build/handoff/a0, a1, 100mhz and compact |
+| `make handoff` | the hand-off views of every level in build/handoff/a0, a1, 100mhz, compact and five_macro |
 | `make g100-bench` | the grade's testbench at 10.0 ns on the patched RTL |
 | `make g100-layout` | the grade from synthesis for 10.0 ns to GDS in build/100mhz |
 | `make compact-layout` | the compact derivative from its own synthesis to GDS in build/compact |
@@ -143,6 +155,13 @@ minutes (13 min 9 s on a clean clone of 851badd).
 | `make compact-pr01`, `compact-pr01-cases` | the derivative's memories with their port clock gates against stricter SRAM models, and the bad copies that must fail |
 | `make compact-offset-sweep` | the control run on the derivative's RTL at nineteen core periods, with its table in runs/compact_offset_sweep.rst |
 | `make power-breakdown` | power by macro port, clock network, register bank and unit of A0's and the derivative's sign-off runs |
+| `make five-macro-layout` | the five-macro derivative from its own synthesis to GDS in build/five_macro |
+| `make five-macro-bench` | the testbench's runs on the five-macro derivative's patched RTL |
+| `make five-macro-banked`, `five-macro-banked-cases` | the banked data memory against the stricter SRAM models, and the bad copies that must fail |
+| `make five-macro-bank-trace` | the workload run's address trace on the compact derivative's RTL, with its table in runs/five_macro_bank_trace.rst |
+| `make five-macro-port-band`, `five-macro-row-crossings` | nets along the port band at the first global route, and across each macro row on the placed design |
+| `make five-macro-offset-sweep` | the control run on the five-macro derivative's RTL at nineteen core periods, with its table in runs/five_macro_offset_sweep.rst |
+| `make compact-strap-check`, `five-macro-strap-check` | the grid's strap ends against the macros' top-edge pins |
 | `make compact-row-crossings` | the nets across each macro row against its gaps' tracks, on the placed derivative and on A0 |
 | `make compact-path-classes-placed` | the worst setup path of each class on the placed derivative |
 | `make bench-threads` | the testbench at THREADS = 4 and 5 |
@@ -166,6 +185,7 @@ from the committed files.
 | `flow/` | layout settings and scripts: floorplan, macros, pins, grid, scan, spares, tree, routing |
 | `eco/a1/` | revision A1: RTL patch, its parts and spare mapping, the netlist edits of the metal change |
 | `eco/compact/` | the compact derivative's power patch on A1's RTL |
+| `eco/five_macro/` | the five-macro derivative's banked data memory on the compact derivative's RTL |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs they are seen to fail on |
 | `signoff/` | sign-off configuration of each level, the specification's limits |
 | `tb/pending` | open items, with their reasons |
