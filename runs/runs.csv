@@ -88,3 +88,13 @@ signoff-a1-8,6f566a4,6,make release on a clean checkout (A1),0.547,0,0.073,,0,34
 g100-signoff-7,6f566a4,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_5.rst
 compact-signoff-6,6f566a4,6,make release on a clean checkout (compact derivative with the power patch; PASS: 30 passed; 64.358 mW),2.169,0,0.124,,0,330700,runs/release_1_5.rst
 handoff-6,6f566a4,6,make handoff on the release clone (all four levels),,,,,,,runs/release_1_5.rst
+five-macro-synth-1,114d60e,6,synthesis of the five-macro derivative's patched RTL,,,,,,235128,runs/five_macro.rst
+five-macro-layout-1,560af75,6,capture flops left to the placer; working tree (global route only),1.22,0,0.15,473,,,runs/five_macro.rst
+five-macro-layout-2,560af75,6,capture flops and bank registers fixed in the channel; working tree (antenna fault at bank 1 din0[17] until e71668b),1.57,0,0.15,940,0,,runs/five_macro.rst
+five-macro-signoff-2,e71668b,6,sign-off of five-macro-layout-2 (29 passed; record missing; 61.227 mW; spare report FAIL),1.854,0,0.111,,0,330470,runs/five_macro.rst
+five-macro-layout-3,72ad1b9,6,strap halo and spare columns across the west end,,,,270,0,,runs/five_macro.rst
+five-macro-signoff-3,e88072c,6,sign-off of five-macro-layout-3 (28 passed; FAIL: clock slew 152.27 ps),2.049,0,0.115,,0,327856,runs/five_macro.rst
+five-macro-layout-4,180fa8a,6,clock slew step after routing (one leaf driver buf_6 to buf_8),,,,270,0,,runs/five_macro.rst
+five-macro-signoff-4,d194775,6,recording run on five-macro-layout-4 (SIGNOFF PASS: 29 passed; 60.853 mW),2.049,0,0.115,,0,327859,runs/five_macro.rst
+compact-halo-layout-1,08c2b2c,6,compact derivative with the strap halo (0 router violations; one SRAM pin buffered by the antenna check),1.51,0,0.15,981,0,,runs/router_faults.rst
+compact-signoff-7,d194775,6,recording run on compact-halo-layout-1 (SIGNOFF PASS: 29 passed; 64.230 mW),1.837,0,0.093,,0,332599,runs/router_faults.rst
