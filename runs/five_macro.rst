@@ -210,4 +210,6 @@ byte stores, which now wait, and never a full-word store or inbound write. The b
 takes that branch. Mutants are 93.3% of all and 100% of control, with the two survivors of the other
 levels.
 
-The offset sweep was not run on the patched RTL in this record. The SRAM figures are estimates.
+``make five-macro-offset-sweep`` runs the control run on the patched RTL at the nineteen core periods
+from 8.0 to 14.0 ns, and all nineteen pass, with rows equal to the compact derivative's
+(runs/five_macro_offset_sweep.rst).

@@ -108,3 +108,14 @@ offset-cases: $(OFFSETS_DIR)/a1/obj/bench $(foreach mutant,$(OFFSETS_MUTANTS),$(
 	done < $(OFFSETS_CASES)/runs.txt; \
 	echo "$$held cases failed as they must, $$missed did not"; \
 	test $$missed -eq 0 && test $$held -gt 0
+
+# the same sweep on the five-macro derivative's RTL, whose table is kept in runs/
+.PHONY: five-macro-offset-sweep
+.NOTPARALLEL: five-macro-offset-sweep
+
+$(OFFSETS_DIR)/five_macro/obj/bench: $(FIVE_STAMP) $(A1_BENCH_FILES)
+	$(call offsets_build,$(OFFSETS_DIR)/five_macro,$(FIVE_RTL))
+
+five-macro-offset-sweep: $(OFFSETS_DIR)/five_macro/obj/bench
+	$(call offsets_sweep,$(OFFSETS_DIR)/five_macro/obj/bench,$(OFFSETS_DIR)/five_macro/sweep,runs/five_macro_offset_sweep.rst,\
+	  --target five-macro-offset-sweep --rtl "the five-macro derivative's RTL")
