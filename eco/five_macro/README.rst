@@ -56,3 +56,45 @@ Regenerating the patch
 
 The patch is a unified diff of ``rtl/`` between the compact derivative's patched RTL and the edited
 copy, taken with ``diff -ruN a b`` from a folder holding both, and applied with ``patch -p1 -F0``.
+
+Verification
+============
+
+The locked testbench passes its eleven runs on the patched RTL (``make five-macro-bench``) and on both
+netlists in sign-off. ``make five-macro-banked`` runs the data memory alone against stricter SRAM models
+for four seeds, each with directed phases in both banks and 3,000 random cycles. A byte-wise reference
+checks the port 0 arbitration, ``ls_rdata`` and ``rd_data`` two edges after each request, ``rd_wait`` at
+every edge, that only the addressed bank's ports are selected, and that bytes a masked store leaves alone
+read back unchanged. A waiting read is offered again at each following edge, as the packer does.
+
+The strict 512x32 model flags a port 1 read that meets a port 0 write still in progress
+(read-after-write), a port 0 write that meets a port 1 read still in progress (write-after-read), and a
+read that meets a masked write of its word at the same edge (read-meets-partial-write).
+``make five-macro-banked-cases`` applies each patch of tests/cases/banked to a copy of the RTL, and every
+seed must fail with flags in exactly the banks and directions listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Expected flags
+   * - ``no_read_wait``
+     - ``rd_wait`` tied low, forwarding only
+     - read-meets-partial-write, read wait and data, in both banks
+   * - ``select_only_rw``
+     - the read-write port's gate enabled by its select alone
+     - read-after-write and data, in both banks
+   * - ``select_only_read``
+     - the read port's gate enabled by its select alone
+     - write-after-read, in both banks
+   * - ``full_mask``
+     - ``wmask0`` tied to all four lanes
+     - masked-write, in both banks
+   * - ``bank1_read_any_word``
+     - bank 1's read port selected for every read
+     - select and read-meets-partial-write, in bank 1
+
+No case breaks the port 0 arbitration, and random traffic gives only about 40 to 50 read waits in 3,000
+cycles, most of the waits coming from the directed phases. The test follows the RTL's own ``rd_wait``,
+so a fault that held it high would keep a read waiting without failing at once.
