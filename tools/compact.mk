@@ -91,6 +91,7 @@ compact-strap-check: $(COMPACT_NETLIST)
 	$(COMPACT_LAYOUT) pnr-strap-check
 
 compact-strap-check-cases: $(COMPACT_NETLIST)
+	mkdir -p $(dir $(STRAP_CASE_DIR))
 	if $(MAKE) --no-print-directory compact-strap-check COMPACT_LAYOUT_DIR=$(STRAP_CASE_DIR) \
 	  COMPACT_FLOW_CONFIG=tests/cases/router_faults/config_vD.mk > $(STRAP_CASE_DIR).strap_check.log 2>&1; then \
 	  echo "strap check passed straps that end 0.6 um above top-edge pins"; exit 1; \
