@@ -204,6 +204,17 @@ five-macro-row-crossings: five-macro-place
 	  || { tail -5 $(FIVE_DIR)/row_crossings.log; exit 1; }
 	@grep '^row' $(FIVE_DIR)/row_crossings.log
 
+# with 95% of the gaps' tracks taken away the instruction row's nets exceed what is left, and the count
+# must fail
+.PHONY: five-macro-row-crossings-cases
+five-macro-row-crossings-cases: five-macro-place
+	if CROSSING_ODB=$(FIVE_RESULTS)/3_place.odb MET2_ADJUSTMENT=0.95 MET4_ADJUSTMENT=0.95 \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/row_crossings.tcl > $(FIVE_DIR)/row_crossings_bad.log 2>&1; then \
+	  echo "row crossing count passed rows whose nets exceed their tracks"; exit 1; \
+	fi
+	grep '^FAIL row from 798.66 um' $(FIVE_DIR)/row_crossings_bad.log
+	@echo "row crossing count failed the instruction row with 5% of its tracks, as it must"
+
 # the placed check must fail the compact derivative's placed design against the level's plan, and the
 # level with a row added in the routing-only east end of its data row
 FIVE_CHECK_ENV = CHECK_CONFIG="flow/config.mk $(FIVE_FLOW_CONFIG)" CHECK_SDC=$(FIVE_LAYOUT_DIR)/maizuru_dsp_repair.sdc \
