@@ -81,10 +81,12 @@ ci-compact: compact-place compact-check-cases compact-placed-spares compact-earl
   compact-pr01-cases compact-strap-check compact-strap-check-cases
 
 # the five-macro derivative through placement: the placed check and its bad cases, the spare report, the
-# port band count's bad case, the early sign-off and the equivalence of the placed netlist with its chains,
-# and the banked data memory against the stricter SRAM models with its bad cases
+# port band and row crossing counts' bad cases, the strap check, the early sign-off, the equivalence of the
+# placed netlist with its chains, and the banked data memory against the stricter SRAM models with its bad
+# cases
 ci-five-macro: five-macro-place five-macro-check-cases five-macro-placed-spares five-macro-port-band-cases \
-  five-macro-strap-check five-macro-early five-macro-equiv-placed five-macro-banked five-macro-banked-cases
+  five-macro-row-crossings-cases five-macro-strap-check five-macro-early five-macro-equiv-placed five-macro-banked \
+  five-macro-banked-cases
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure

@@ -50,6 +50,7 @@ proc tracks {layer_name left right} {
 }
 
 set adjustments [dict create met2 $::env(MET2_ADJUSTMENT) met4 $::env(MET4_ADJUSTMENT)]
+set over 0
 dict for {bottom row} $rows {
   set top [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]
   set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
@@ -139,4 +140,12 @@ dict for {bottom row} $rows {
   puts [format "row %s from %.2f to %.2f um: gaps %s um, %d nets cross, %d macro pins on the west and east faces, %d met2 and met4 tracks, %d met4 straps, %.0f tracks after adjustment, demand %.0f%%" \
     $master [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] $widths $crossing $macro_pins $raw $straps \
     $capacity [expr {100.0 * ($crossing + $macro_pins) / $capacity}]]
+  if {$crossing + $macro_pins > $capacity} {
+    puts [format "FAIL row from %.2f um: %d nets and side pins against %.0f tracks" [expr {double($bottom) / $dbu}] \
+      [expr {$crossing + $macro_pins}] $capacity]
+    incr over
+  }
+}
+if {$over > 0} {
+  exit 1
 }
