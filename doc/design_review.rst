@@ -504,8 +504,9 @@ the floorplan, the pin file and two figures of the plan.
      - serious
      - The banks stand at the east end of the data row, the stream logic in its west free width, and the
        south pins every 5.06 um from x = 12 um under that region, in the hub's order.
-     - ``make five-macro-port-band`` at the first global route; it fails on a database without route
-       guides (``make five-macro-port-band-cases``)
+     - ``make five-macro-port-band`` at the first global route (84 nets against 125 tracks at the worst
+       cut); it fails on a database without route guides (``make five-macro-port-band-cases``). The row
+       crossing count fails a row short of tracks (``make five-macro-row-crossings-cases``)
    * - FM-03
      - The bank read pins lie 144 to 531 um from a bank's west edge, so the wire from a pin to a
        multiplexer in the channel is 150 to 540 um, 95 to 118 fF against the macro's 27.6 fF output

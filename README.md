@@ -136,9 +136,9 @@ through placement with its placed-design check and that check's bad cases, its s
 sign-off, the equivalence of its placed netlist with the patched RTL, the test of its macro ports'
 clock gates against stricter SRAM models with that test's five bad cases and the strap check with trial
 vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
-and that check's bad cases, its spare report, the port band count's bad case, the strap check, its early
-sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data memory's unit
-test with its five bad cases.
+and that check's bad cases, its spare report, the port band and row crossing counts' bad cases, the strap
+check, its early sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data
+memory's unit test with its five bad cases.
 
 | Target | What it does |
 |---|---|
