@@ -183,3 +183,39 @@ typical views only, against 85.2 mW for A0.
 
 The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-6).
 Every port slack through the derivative's timing models came within 7.8 ps of the flat block's.
+
+The five-macro derivative
+=========================
+
+The derivative ``maizuru_dsp_five_macro`` carries the compact derivative's function with its data memory
+in two 512x32 banks, for a still smaller slot. Its die is 2205.24 x 1286.56 um, with the compact
+derivative's width, pin sides, layers and grid pitches. The 150 south pins keep the hub's order from the
+south-west corner at a 5.06 um pitch, from x = 12 um to about 766 um, and the west pins keep A0's pitch,
+centred on the core. The chip grid must join each of the level's own 62 met5 straps at both ends. Its
+views are delivered in ``build/handoff/five_macro`` with the same files as A0's, and no view of another
+level may be mixed with them.
+
+The function at the ports is the compact derivative's, cycle for cycle, except that an outbound read
+reply can enter the outbound FIFO later where its read meets a partial store to the same word
+(doc/interface.rst, "Five-macro derivative"). Its data and order do not change. ``scan_en`` holds every
+clock gate open, so scan shifts through all four chains. The workload power at the typical corner is
+60.9 mW, an estimate because the SRAMs have typical views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` arrival (ns)
+     - ``fab_clk`` arrival (ns)
+   * - ss_100C_1v60
+     - 2.737
+     - 2.853
+   * - tt_025C_1v80
+     - 1.496
+     - 1.538
+   * - ff_n40C_1v95
+     - 0.985
+     - 1.003
+
+The arrivals are those of the registers that the hand-off constraints take as reference, and every port
+slack through the derivative's timing models came within 10.7 ps of the flat block's (run handoff-7).

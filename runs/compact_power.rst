@@ -8,6 +8,10 @@ below break that total down by macro port, clock network, register bank and unit
 release 1.4 runs compact-signoff-4 (the derivative) and signoff-11 (A0), both of commit 368e6bd. As
 everywhere in this project, the SRAM figures rest on the macros' typical-only Liberty and are estimates.
 
+After release 1.5 the level was laid out again with the grid's straps kept clear of the macros' top
+edges, and its recording run is now compact-signoff-7 at 64.230 mW and +1.837 ns (runs/router_faults.rst,
+"Compact derivative with the fix"). The layouts and runs below are those of release 1.5.
+
 Breakdown
 ---------
 
