@@ -56,7 +56,11 @@ Runs
      -
      - SIGNOFF PASS, 29 passed
 
-Each layout ran from synthesis to GDS with ``make five-macro-layout`` on 8 threads.
+Each layout ran from synthesis to GDS with ``make five-macro-layout`` on 8 threads. The routed layout of
+five-macro-layout-4 is pictured in runs/maizuru_dsp_five_macro_routed.png: the stream logic fills the
+data row's west end above the south pins, and the read data runs along the port band into the channel.
+
+.. image:: maizuru_dsp_five_macro_routed.png
 
 Power
 -----
