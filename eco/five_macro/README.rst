@@ -70,8 +70,8 @@ read back unchanged. A waiting read is offered again at each following edge, as 
 The strict 512x32 model flags a port 1 read that meets a port 0 write still in progress
 (read-after-write), a port 0 write that meets a port 1 read still in progress (write-after-read), and a
 read that meets a masked write of its word at the same edge (read-meets-partial-write).
-``make five-macro-banked-cases`` applies each patch of tests/cases/banked to a copy of the RTL, and every
-seed must fail with flags in exactly the banks and directions listed.
+``make five-macro-banked-cases`` applies each of the seven patches of tests/cases/banked to a copy of the RTL,
+and every seed must fail as listed.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,19 @@ seed must fail with flags in exactly the banks and directions listed.
    * - ``bank1_read_any_word``
      - bank 1's read port selected for every read
      - select and read-meets-partial-write, in bank 1
+   * - ``arbitration_two_losses``
+     - the inbound write wins after losing two cycles running, not three
+     - arbitration in the directed phases, as the run's first error
+   * - ``read_wait_any_word``
+     - ``rd_wait`` raised by a partial store to any word
+     - read-wait, in both banks
 
-No case breaks the port 0 arbitration, and random traffic gives only about 40 to 50 read waits in 3,000
-cycles, most of the waits coming from the directed phases. The test follows the RTL's own ``rd_wait``,
-so a fault that held it high would keep a read waiting without failing at once.
+A wrong grant sends the bench's reference contents apart from the banks', so later flags of any bank and
+direction follow it; for ``arbitration_two_losses`` the check asks only that the arbitration flags in the
+directed phases and that its mismatch is the run's first error. Every other case must flag in exactly its
+listed banks and directions. The arbitration fault is caught first in the directed phase of a squashed
+byte store, and random traffic then adds two to four mismatches of its own.
+
+Random traffic gives only about 40 to 50 read waits in 3,000 cycles, most of the waits coming from the
+directed phases. The test follows the RTL's own ``rd_wait``, so a wrong wait is flagged by the wait check
+at its edge, and the read's data is checked only at the edge where it is issued.

@@ -13,6 +13,7 @@ FLAGS = re.compile(r"^(DIRECTED|TOTAL) (bank\d) " + " ".join(r"%s (\d+)" % name 
 ARBITRATION = re.compile(r"^(DIRECTED|TOTAL) arbitration (\d+)$")
 READS_ONLY = re.compile(r"^READS ONLY (.*): (\d+) collisions flagged$")
 SUMMARY = re.compile(r"^seed \d+: \d+ checks, \d+ mismatches, \d+ collisions flagged$")
+ARBITRATION_ERROR = re.compile(r"^ERROR: .*: ls_squash [01xz] in_accept [01xz], expected [01] [01]$")
 
 
 def read_log(path):
@@ -21,6 +22,7 @@ def read_log(path):
     reads_only = []
     summary = False
     verdicts = []
+    first_error = None
     with open(path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
@@ -37,11 +39,13 @@ def read_log(path):
             if match:
                 reads_only.append((match.group(1), int(match.group(2))))
                 continue
+            if first_error is None and line.startswith("ERROR"):
+                first_error = line
             if SUMMARY.match(line):
                 summary = True
             elif line in ("BANKED PASS", "BANKED FAIL"):
                 verdicts.append(line)
-    return counts, arbitration, reads_only, summary, verdicts
+    return counts, arbitration, reads_only, summary, verdicts, first_error
 
 
 def main():
@@ -49,18 +53,22 @@ def main():
     parser.add_argument("log")
     parser.add_argument("status", type=int, help="exit status of the simulation")
     parser.add_argument("expected", nargs="+", metavar="BANK:DIRECTION",
-                        help="a bank and direction that must flag in the directed phases")
+                        help="a bank and direction that must flag in the directed phases, or 'arbitration'")
     args = parser.parse_args()
 
     expected = set()
+    arbitration_expected = False
     for item in args.expected:
+        if item == "arbitration":
+            arbitration_expected = True
+            continue
         bank, _, direction = item.partition(":")
         if bank not in BANKS or direction not in DIRECTIONS:
             parser.error("unknown bank or direction: %s" % item)
         expected.add((bank, direction))
 
     try:
-        counts, arbitration, reads_only, summary, verdicts = read_log(args.log)
+        counts, arbitration, reads_only, summary, verdicts, first_error = read_log(args.log)
     except OSError as error:
         print("cannot read the log: %s" % error)
         return 1
@@ -88,11 +96,21 @@ def main():
         print("; ".join(problems))
         return 1
 
-    # An expected bank and direction must flag in the directed phases. Every other pair, and the port 0
-    # arbitration, must stay clean through the whole run.
-    if arbitration["TOTAL"]:
-        problems.append("arbitration mismatches %d, not expected" % arbitration["TOTAL"])
+    # An expected bank and direction must flag in the directed phases, and so must the port 0 arbitration
+    # where it is expected. Every other pair, and the arbitration where it is not expected, must stay clean
+    # through the whole run. A wrong grant sends the reference's contents apart from the banks', so where
+    # the arbitration is expected, later flags of any bank and direction may follow, but the run's first
+    # error must be the arbitration's.
     summary_items = []
+    if arbitration_expected:
+        if not arbitration["DIRECTED"]:
+            problems.append("arbitration not flagged in the directed phases")
+        if first_error is None or not ARBITRATION_ERROR.match(first_error):
+            problems.append("the first error is not the arbitration's: %s" % first_error)
+    elif arbitration["TOTAL"]:
+        problems.append("arbitration mismatches %d, not expected" % arbitration["TOTAL"])
+    if arbitration["TOTAL"]:
+        summary_items.append("arbitration %d (directed %d)" % (arbitration["TOTAL"], arbitration["DIRECTED"]))
     for bank in BANKS:
         for direction in DIRECTIONS:
             directed = counts["DIRECTED"][bank][direction]
@@ -100,7 +118,7 @@ def main():
             if (bank, direction) in expected:
                 if not directed:
                     problems.append("%s %s not flagged in the directed phases" % (bank, direction))
-            elif total:
+            elif total and not arbitration_expected:
                 problems.append("%s %s flagged %d times, not expected" % (bank, direction, total))
             if total:
                 summary_items.append("%s %s %d (directed %d)" % (bank, direction, total, directed))

@@ -138,7 +138,7 @@ clock gates against stricter SRAM models with that test's five bad cases and the
 vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
 and that check's bad cases, its spare report, the port band and row crossing counts' bad cases, the strap
 check, its early sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data
-memory's unit test with its five bad cases.
+memory's unit test with its seven bad cases.
 
 | Target | What it does |
 |---|---|
