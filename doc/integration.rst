@@ -162,7 +162,7 @@ and no view of another level may be mixed with them.
 The derivative gates the clocks of its fourteen macro ports and sixteen FIFO entries. A gate opens in a
 cycle that uses its port or entry and, for a macro port, in the cycle after it. ``scan_en`` holds every
 gate open, so scan shifts through all four chains as in A0. The function at the ports is revision A1's,
-cycle for cycle. The workload power at the typical corner is 64.4 mW, an estimate because the SRAMs have
+cycle for cycle. The workload power at the typical corner is 64.2 mW, an estimate because the SRAMs have
 typical views only, against 85.2 mW for A0.
 
 .. list-table::
@@ -172,17 +172,19 @@ typical views only, against 85.2 mW for A0.
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 2.760
-     - 2.989
+     - 2.926
+     - 3.151
    * - tt_025C_1v80
-     - 1.518
-     - 1.633
+     - 1.598
+     - 1.726
    * - ff_n40C_1v95
-     - 1.004
-     - 1.078
+     - 1.050
+     - 1.142
 
-The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-6).
-Every port slack through the derivative's timing models came within 7.8 ps of the flat block's.
+The arrivals are those of the registers that the hand-off constraints take as reference, on the layout
+with the grid's straps kept clear of the macros' top edges (run handoff-7). Every port slack through the
+derivative's timing models came within 9.3 ps of the flat block's, at most 2.5 ps of it on the optimistic
+side.
 
 The five-macro derivative
 =========================
@@ -218,4 +220,5 @@ clock gate open, so scan shifts through all four chains. The workload power at t
      - 1.003
 
 The arrivals are those of the registers that the hand-off constraints take as reference, and every port
-slack through the derivative's timing models came within 10.7 ps of the flat block's (run handoff-7).
+slack through the derivative's timing models came within 10.7 ps of the flat block's, at most 2.7 ps of
+it on the optimistic side (run handoff-7).
