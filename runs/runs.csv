@@ -98,3 +98,9 @@ five-macro-layout-4,180fa8a,6,clock slew step after routing (one leaf driver buf
 five-macro-signoff-4,d194775,6,recording run on five-macro-layout-4 (SIGNOFF PASS: 29 passed; 60.853 mW),2.049,0,0.115,,0,327859,runs/five_macro.rst
 compact-halo-layout-1,08c2b2c,6,compact derivative with the strap halo (0 router violations; one SRAM pin buffered by the antenna check),1.51,0,0.15,981,0,,runs/router_faults.rst
 compact-signoff-7,d194775,6,recording run on compact-halo-layout-1 (SIGNOFF PASS: 29 passed; 64.230 mW),1.837,0,0.093,,0,332599,runs/router_faults.rst
+signoff-13,3b3cf4d,6,make release on a clean checkout (A0; PASS: 30 passed),2.131,0,0.073,,0,341827,runs/release_1_6.rst
+signoff-a1-9,3b3cf4d,6,make release on a clean checkout (A1; PASS: 31 passed),0.547,0,0.073,,0,341827,runs/release_1_6.rst
+g100-signoff-8,3b3cf4d,6,make release on a clean checkout (grade; PASS: 30 passed),0.494,0,0.102,,0,341844,runs/release_1_6.rst
+compact-signoff-8,3b3cf4d,6,make release on a clean checkout (compact derivative with the strap halo; PASS: 30 passed; 64.230 mW),1.837,0,0.093,,0,332599,runs/release_1_6.rst
+five-macro-signoff-5,3b3cf4d,6,make release on a clean checkout (five-macro derivative; PASS: 30 passed; 60.853 mW),2.049,0,0.115,,0,327859,runs/release_1_6.rst
+handoff-7,3b3cf4d,6,make handoff on the release clone (all five levels),,,,,,,runs/release_1_6.rst
