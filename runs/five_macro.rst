@@ -217,3 +217,10 @@ levels.
 ``make five-macro-offset-sweep`` runs the control run on the patched RTL at the nineteen core periods
 from 8.0 to 14.0 ns, and all nineteen pass, with rows equal to the compact derivative's
 (runs/five_macro_offset_sweep.rst).
+
+Release
+-------
+
+Release 1.6's run five-macro-signoff-5 built the level again from a clean checkout of commit 3b3cf4d and
+gave SIGNOFF PASS with 30 passed under the release bars, its figures equal to five-macro-signoff-4's to
+the last digit, and every own check passing (runs/release_1_6.rst).

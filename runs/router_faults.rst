@@ -199,6 +199,9 @@ scan shift through all four chains, the four-state reset check, the spare report
 The power breakdown gives 10.216 mW for the macros, 7.184 mW for the clock network, 7.765 mW for the
 flops and 9.065 mW for combinational cells.
 
+Release 1.6's run compact-signoff-8 built this layout again from a clean checkout of commit 3b3cf4d and
+gave SIGNOFF PASS with the same figures to the last digit (runs/release_1_6.rst).
+
 Failed or not checked
 ---------------------
 
