@@ -60,20 +60,21 @@ cells, and the locked cells limit of 52,300 is twice that. No logic was added or
 
 ## Status
 
-The five-macro derivative `maizuru_dsp_five_macro` is signed off: SIGNOFF PASS with 29 passed in the
-recording run five-macro-signoff-4 (commit d194775), with 60.853 mW of workload power against at most
-63.0 mW, setup +2.049 ns against at least +0.6 ns and a die of 2,837,173.6 um2 against at most
-2,850,000 um2 (runs/five_macro.rst, doc/plan.rst, "Five-macro derivative"). The compact derivative was laid
-out again with the grid's straps kept clear of the macros' top edges, which removed the cause of the
-router faults at its instruction macros' pins, and signed off again with its goals (compact-signoff-7,
-64.230 mW, setup +1.837 ns; runs/router_faults.rst). Release 1.5 (commit 6f566a4) is the last release;
-release 1.6, with all five levels, is being built from a clean checkout.
+Release 1.6 (commit 3b3cf4d) signs off all five levels: `make release` on a clean checkout gave SIGNOFF
+PASS at each of them under the release bars with every own step passing, and `make handoff` built and
+checked the views of all five (runs/release_1_6.rst). The five-macro derivative `maizuru_dsp_five_macro` is
+signed off with 60.853 mW of workload power against at most 63.0 mW, setup +2.049 ns against at least
++0.6 ns and a die of 2,837,173.6 um2 against at most 2,850,000 um2 (five-macro-signoff-4 and the release's
+five-macro-signoff-5; runs/five_macro.rst, doc/plan.rst, "Five-macro derivative"). The compact derivative
+was laid out again with the grid's straps kept clear of the macros' top edges, which removed the cause of
+the router faults at its instruction macros' pins, and signed off again with its goals (compact-signoff-7
+and compact-signoff-8, 64.230 mW, setup +1.837 ns; runs/router_faults.rst).
 
 Closed:
 
-- A0, A1 and the 100 MHz grade: signed off in release 1.5 with every own check passing and their hand-off
+- A0, A1 and the 100 MHz grade: signed off in release 1.6 with every own check passing and their hand-off
   views checked. Their scripts changed only where a setting of the derivatives selects the change, and
-  their grids are equal byte for byte to release 1.5's.
+  their synthesized and routed netlists and final DEF files are equal byte for byte to release 1.5's.
 - The compact derivative: signed off at 12.0 ns with its die-area, power and setup goals
   (compact-signoff-7), with equivalence, scan shift, the four-state check, the spare report and the clock
   report passing on its new layout.
@@ -81,8 +82,10 @@ Closed:
   RTL, scan shift, the four-state check, the spare report, the placed check with its two bad cases, the
   clock report, the strap check and the power breakdown passing (five-macro-layout-4).
 - The banked data memory's read wait (design review FM-01): a unit test against a stricter 512x32 model
-  passes on the patch and fails on a copy without the wait, a copy with a bank port gated by its select
-  alone and a copy with wmask0 tied to all lanes (in CI).
+  passes on the patch and fails on a copy without the wait, copies with a bank port gated by its select
+  alone, a copy with wmask0 tied to all lanes, a copy that selects bank 1's read port for every read, a
+  copy whose port 0 arbitration squashes a store after two losses and a copy that waits on a partial store
+  to any word (in CI).
 - The router faults at the instruction macros' top-edge pins: dead met4 strap stubs 0.6 um above the
   pins; trial vD routes clean with the fix, and the strap check runs on both derivatives in CI.
 - The PR-01 hazard of the macro ports' gates, the testbench at every clock ratio and at four and five
@@ -90,7 +93,6 @@ Closed:
 
 Open:
 
-- Release 1.6 is not yet recorded.
 - The locked testbench never takes the five-macro derivative's forwarding branch, because its same-word
   reads meet byte stores, which now wait (99.66% of branches; the unit test covers it).
 - The grade's core_clk tree reaches the registers at 3.486 ns on average at the slow corner, 0.09 ns over
@@ -111,6 +113,7 @@ Open:
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.6 | 3b3cf4d | all five levels signed off, with the five-macro derivative and the compact derivative's strap halo | runs/release_1_6.rst |
 | 1.5 | 6f566a4 | all four levels signed off, the compact derivative with its power patch | runs/release_1_5.rst |
 | 1.4 | 368e6bd | all four levels signed off, with the compact derivative | runs/release_1_4.rst |
 | 1.3 | 482ebfe | A0, A1 and the grade signed off, testbench at every clock ratio | runs/release_1_3.rst |
@@ -138,7 +141,8 @@ clock gates against stricter SRAM models with that test's five bad cases and the
 vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
 and that check's bad cases, its spare report, the port band and row crossing counts' bad cases, the strap
 check, its early sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data
-memory's unit test with its seven bad cases.
+memory's unit test with its seven bad cases. On a clean clone of commit 3b2bf70, with an empty home
+folder and a release run on the same machine, `bash .ci/run` passed its 11 steps in 16.5 minutes.
 
 | Target | What it does |
 |---|---|
