@@ -28,9 +28,10 @@ signoff-a1-1 (the change of eco-a1-1 on that layout, commit 9e979e1), the grade'
 compact derivative's from compact-signoff-7 (layout compact-halo-layout-1, the power patch with the grid's
 straps kept clear of the macros' top edges, commit d194775) and the five-macro derivative's from
 five-macro-signoff-4 (layout five-macro-layout-4, commit d194775), unless another run is named. For A0,
-A1 and the grade every release run since has given the same figures to the last digit, release 1.5
-included. The run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
-drop) are estimates.
+A1 and the grade every release run since has given the same figures to the last digit, release 1.6
+included, and release 1.6 gave both derivatives' recording figures to the last digit. The run table is
+runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
+estimates.
 
 | Target | Specification | A0 | A1 | 100 MHz grade | Compact derivative | Five-macro derivative | Run |
 |---|---|---|---|---|---|---|---|
