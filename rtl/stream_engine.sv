@@ -139,6 +139,7 @@ module stream_engine #(
 
   // inbound parser
   logic reply_busy;
+  logic null_owed;
   logic reply_start;
   logic reply_status;
   logic [9:0] reply_word;
@@ -167,6 +168,7 @@ module stream_engine #(
     .ctrl_pc(ctrl_pc),
     .ctrl_enable(ctrl_enable),
     .reply_busy(reply_busy),
+    .null_owed(null_owed),
     .reply_start(reply_start),
     .reply_status(reply_status),
     .reply_word(reply_word),
@@ -193,6 +195,7 @@ module stream_engine #(
     .reply_word(reply_word),
     .reply_count(reply_count),
     .reply_busy(reply_busy),
+    .null_owed(null_owed),
     .dmem_rd_valid(dmem_rd_valid),
     .dmem_rd_word(dmem_rd_word),
     .dmem_rd_data(dmem_rd_data),

@@ -15,6 +15,7 @@ module stream_packer #(
   input  logic [9:0] reply_word,
   input  logic [10:0] reply_count,
   output logic reply_busy,
+  output logic null_owed,
 
   output logic dmem_rd_valid,
   output logic [9:0] dmem_rd_word,
@@ -50,6 +51,7 @@ module stream_packer #(
   logic reply_done;
 
   assign reply_busy = owner_q;
+  assign null_owed = close_pending_q;
 
   // read engine
   logic [9:0] issue_word_q;

@@ -26,6 +26,7 @@ module stream_parser #(
   output logic ctrl_enable,
 
   input  logic reply_busy,
+  input  logic null_owed,
   output logic reply_start,
   output logic reply_status,
   output logic [9:0] reply_word,
@@ -96,20 +97,25 @@ module stream_parser #(
   logic discard_take;
   logic [3:0] command;
   logic [10:0] count;
+  logic reply_command;
   logic write_start;
   logic control_take;
 
-  assign header_take = beat_available && !in_packet_q && !reply_busy && !hold
-                       && (!writing_q || (word_accept && last_word));
-  assign discard_take = beat_available && in_packet_q && !writing_q && !hold;
   assign command = beat_data[63:60];
   assign count = beat_data[42:32];
+  assign reply_command = command == COMMAND_READ || command == COMMAND_STATUS;
+
+  // A read or status header waits in the FIFO while a null beat is owed. Taken earlier, its reply could
+  // be cut by a second core reset and folded into the same null beat.
+  assign header_take = beat_available && !in_packet_q && !reply_busy && !(null_owed && reply_command)
+                       && !hold && (!writing_q || (word_accept && last_word));
+  assign discard_take = beat_available && in_packet_q && !writing_q && !hold;
   assign write_start = header_take && command == COMMAND_WRITE && count != '0 && !beat_last;
   assign control_take = header_take && command == COMMAND_CONTROL && 32'(beat_data[50:48]) < THREADS;
 
   assign beat_pop = header_take || discard_take || (word_accept && !beat_valid_q) || prefetch;
 
-  assign reply_start = header_take && (command == COMMAND_READ || command == COMMAND_STATUS);
+  assign reply_start = header_take && reply_command;
   assign reply_status = command == COMMAND_STATUS;
   assign reply_word = beat_data[9:0];
   assign reply_count = count;

@@ -101,7 +101,7 @@ diff -ru a/rtl/stream_engine.sv b/rtl/stream_engine.sv
  );
  
    localparam int DEPTH = 8;
-@@ -203,7 +204,8 @@
+@@ -206,7 +207,8 @@
      .msg_push(msg_push),
      .msg_thread(msg_thread),
      .msg_offset(msg_offset),
@@ -114,7 +114,7 @@ diff -ru a/rtl/stream_engine.sv b/rtl/stream_engine.sv
 diff -ru a/rtl/stream_packer.sv b/rtl/stream_packer.sv
 --- a/rtl/stream_packer.sv
 +++ b/rtl/stream_packer.sv
-@@ -28,12 +28,13 @@
+@@ -29,12 +29,13 @@
    input  logic msg_push,
    input  logic [$clog2(THREADS)-1:0] msg_thread,
    input  logic [11:0] msg_offset,
@@ -130,7 +130,7 @@ diff -ru a/rtl/stream_packer.sv b/rtl/stream_packer.sv
  
    logic hold;
    logic room;
-@@ -116,6 +117,20 @@
+@@ -118,6 +119,20 @@
      message_beat[31:0] = msg_data;
    end
  
@@ -151,7 +151,7 @@ diff -ru a/rtl/stream_packer.sv b/rtl/stream_packer.sv
    // status is sampled in the cycle it enters the fifo
    always_comb begin
      status_beat = '0;
-@@ -125,6 +140,7 @@
+@@ -127,6 +142,7 @@
      for (int thread = 0; thread < THREADS; thread++) begin
        status_beat[thread] = thread_enable[thread];
        status_beat[8 + thread] = thread_event[thread];

@@ -1,6 +1,6 @@
 diff -ru a/rtl/async_fifo.sv b/rtl/async_fifo.sv
---- a/rtl/async_fifo.sv	2026-12-21 04:04:10.632876568 +0000
-+++ b/rtl/async_fifo.sv	2026-12-21 05:12:52.348937147 +0000
+--- a/rtl/async_fifo.sv
++++ b/rtl/async_fifo.sv
 @@ -6,6 +6,7 @@
    input  logic wr_rst,
    input  logic wr_push,
@@ -46,8 +46,8 @@ diff -ru a/rtl/async_fifo.sv b/rtl/async_fifo.sv
  
    sync_2ff #(
 diff -ru a/rtl/data_memory.sv b/rtl/data_memory.sv
---- a/rtl/data_memory.sv	2026-12-21 04:04:10.633892022 +0000
-+++ b/rtl/data_memory.sv	2026-12-21 04:04:10.848003299 +0000
+--- a/rtl/data_memory.sv
++++ b/rtl/data_memory.sv
 @@ -1,6 +1,7 @@
  module data_memory (
    input  logic clk,
@@ -89,8 +89,8 @@ diff -ru a/rtl/data_memory.sv b/rtl/data_memory.sv
      .rw_write(port0_write),
      .rw_address(port0_word),
 diff -ru a/rtl/instruction_memory.sv b/rtl/instruction_memory.sv
---- a/rtl/instruction_memory.sv	2026-12-21 04:04:10.633178324 +0000
-+++ b/rtl/instruction_memory.sv	2026-12-21 04:04:10.847526615 +0000
+--- a/rtl/instruction_memory.sv
++++ b/rtl/instruction_memory.sv
 @@ -1,6 +1,7 @@
  module instruction_memory (
    input  logic clk,
@@ -124,8 +124,8 @@ diff -ru a/rtl/instruction_memory.sv b/rtl/instruction_memory.sv
      .write_address(write_packet_q),
      .write_data(write_word_q),
 diff -ru a/rtl/maizuru_dsp.sv b/rtl/maizuru_dsp.sv
---- a/rtl/maizuru_dsp.sv	2026-12-21 04:04:10.633023834 +0000
-+++ b/rtl/maizuru_dsp.sv	2026-12-21 04:04:13.463663578 +0000
+--- a/rtl/maizuru_dsp.sv
++++ b/rtl/maizuru_dsp.sv
 @@ -130,6 +130,7 @@
    instruction_memory u_imem (
      .clk(core_clk),
@@ -151,8 +151,8 @@ diff -ru a/rtl/maizuru_dsp.sv b/rtl/maizuru_dsp.sv
      .imem_write_slot(imem_write_slot),
      .imem_write_packet(imem_write_packet),
 diff -ru a/rtl/sram_1024x8.sv b/rtl/sram_1024x8.sv
---- a/rtl/sram_1024x8.sv	2026-12-21 04:04:10.633563646 +0000
-+++ b/rtl/sram_1024x8.sv	2026-12-21 04:04:10.641884960 +0000
+--- a/rtl/sram_1024x8.sv
++++ b/rtl/sram_1024x8.sv
 @@ -1,5 +1,6 @@
  module sram_1024x8 (
    input  logic clk,
@@ -208,8 +208,8 @@ diff -ru a/rtl/sram_1024x8.sv b/rtl/sram_1024x8.sv
      .addr1(read_address),
      .dout1(read_data)
 diff -ru a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
---- a/rtl/sram_512x32.sv	2026-12-21 04:04:10.633613520 +0000
-+++ b/rtl/sram_512x32.sv	2026-12-21 04:04:10.639740449 +0000
+--- a/rtl/sram_512x32.sv
++++ b/rtl/sram_512x32.sv
 @@ -1,5 +1,6 @@
  module sram_512x32 (
    input  logic clk,
@@ -268,8 +268,8 @@ diff -ru a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
      .addr1(read_address),
      .dout1(read_data)
 diff -ru a/rtl/stream_engine.sv b/rtl/stream_engine.sv
---- a/rtl/stream_engine.sv	2026-12-21 04:04:10.633339736 +0000
-+++ b/rtl/stream_engine.sv	2026-12-21 04:04:10.848302299 +0000
+--- a/rtl/stream_engine.sv
++++ b/rtl/stream_engine.sv
 @@ -18,6 +18,7 @@
  
    input  logic core_clk,
@@ -286,7 +286,7 @@ diff -ru a/rtl/stream_engine.sv b/rtl/stream_engine.sv
      .wr_level(in_level),
      .rd_clk(core_clk),
      .rd_rst(stream_reset),
-@@ -221,6 +223,7 @@
+@@ -224,6 +226,7 @@
      .wr_rst(stream_reset),
      .wr_push(out_push),
      .wr_data(out_entry),
