@@ -26,7 +26,9 @@ Change
        Each port registers the bank of its access, and a 2:1 multiplexer in front of the capture flops
        (``ls_rdata``, ``rd_data``) picks that bank's read data. The new output ``rd_wait`` is asserted
        when an outbound read meets a partial store to its word at the same edge, and that read is not
-       issued. Full-word stores and inbound writes keep the forwarding.
+       issued. A two-bit count ``read_waits_q`` of the read's waits gives it precedence after two: at the
+       third edge ``read_squash`` squashes the partial store through ``ls_squash``, beside the A1 term,
+       and the read is issued. Full-word stores and inbound writes keep the forwarding.
    * - ``stream_packer``, ``stream_engine``, ``maizuru_dsp``
      - ``dmem_rd_wait`` reaches the packer, which offers a waiting read again at the next edge. A waiting
        read moves no issue address, count, tag or in-flight count, and a waiting second half of a beat
@@ -42,7 +44,10 @@ other lanes cleanly and took the written lane from the forwarding path. A bank s
 for a byte or halfword store, with a partial ``wmask0``, and a port 1 read of that word at the same edge
 is undefined for all 32 bits. Forwarding the written lanes would leave the others undefined, so the read
 is issued again at the next edge instead. It waits only while every cycle holds a partial store to its
-word.
+word, and at most two cycles: stores to one word in every slot would otherwise hold the reply, and the
+host's commands behind it, for as long as the threads run. The squashed packet is replayed in its
+thread's next slot and sets its replay flag, as a packet that loses port 0 to the inbound write does,
+because ``ls_squash`` already carries both to the sequencer and the packer.
 
 Bank bit
 ========

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
---- a/rtl/data_memory.sv	2026-12-21 10:41:00.403989359 +0000
-+++ b/rtl/data_memory.sv	2026-12-21 10:41:24.658260284 +0000
+--- a/rtl/data_memory.sv
++++ b/rtl/data_memory.sv
 @@ -18,7 +18,8 @@
  
    input  logic rd_valid,
@@ -11,7 +11,20 @@ diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
  );
  
    // port 0 arbitration, the inbound write wins after losing three cycles running
-@@ -44,7 +45,7 @@
+@@ -30,7 +31,11 @@
+   logic [9:0] port0_word;
+   logic [31:0] port0_wdata;
+ 
+-  assign ls_squash = ls_request && in_valid && lost_q == 2'd3;
++  // The outbound read's bound below also squashes a partial store, and that packet is replayed in its
++  // thread's next slot like one that loses port 0 to the inbound write.
++  logic read_squash;
++
++  assign ls_squash = (ls_request && in_valid && lost_q == 2'd3) || read_squash;
+   assign ls_grant = ls_request && !ls_squash;
+   assign in_accept = in_valid && !ls_grant && !rst;
+   assign port0_write = ls_grant ? ls_write : 1'b1;
+@@ -44,7 +49,7 @@
        lost_q <= lost_q + 2'd1;
    end
  
@@ -20,7 +33,7 @@ diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
    always_comb begin
      for (int lane = 0; lane < 4; lane++) begin
        if (rst)
-@@ -57,13 +58,27 @@
+@@ -57,13 +62,43 @@
      end
    end
  
@@ -38,6 +51,22 @@ diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
 +  assign rd_wait = rd_valid && port0_select && port0_partial && port0_word == rd_word;
 +  assign read_issue = rd_valid && !rd_wait;
 +
++  // A read that has waited two cycles running takes precedence over a partial store to its word, which is
++  // squashed, so that stores in every slot cannot hold the reply and the commands behind it for ever.
++  localparam logic [1:0] READ_WAIT_LIMIT = 2'd2;
++
++  logic [1:0] read_waits_q;
++
++  assign read_squash = rd_valid && read_waits_q == READ_WAIT_LIMIT && ls_request && ls_write
++                       && ls_lane_enable != 4'hf && ls_word == rd_word;
++
++  always_ff @(posedge clk) begin
++    if (rst || !rd_wait)
++      read_waits_q <= '0;
++    else
++      read_waits_q <= read_waits_q + 2'd1;
++  end
++
    // a read of a word that port 0 writes at the same edge takes the written lanes from here
    logic [3:0] forward_q;
    logic [31:0] forward_data_q;
@@ -49,7 +78,7 @@ diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -71,70 +86,53 @@
+@@ -71,70 +106,53 @@
        forward_data_q <= port0_wdata;
    end
  
@@ -147,8 +176,8 @@ diff -ruN a/rtl/data_memory.sv b/rtl/data_memory.sv
  
  endmodule
 diff -ruN a/rtl/maizuru_dsp.sv b/rtl/maizuru_dsp.sv
---- a/rtl/maizuru_dsp.sv	2026-12-21 10:41:00.404620202 +0000
-+++ b/rtl/maizuru_dsp.sv	2026-12-21 10:41:06.298337321 +0000
+--- a/rtl/maizuru_dsp.sv
++++ b/rtl/maizuru_dsp.sv
 @@ -296,6 +296,7 @@
    logic dmem_rd_valid;
    logic [DMEM_WORD_WIDTH-1:0] dmem_rd_word;
@@ -176,8 +205,8 @@ diff -ruN a/rtl/maizuru_dsp.sv b/rtl/maizuru_dsp.sv
      .ctrl_thread(ctrl_thread),
      .ctrl_pc(ctrl_pc),
 diff -ruN a/rtl/sram_1024x8.sv b/rtl/sram_1024x8.sv
---- a/rtl/sram_1024x8.sv	2026-12-21 10:41:00.404367888 +0000
-+++ b/rtl/sram_1024x8.sv	1970-01-01 00:00:00.000000000 +0000
+--- a/rtl/sram_1024x8.sv
++++ b/rtl/sram_1024x8.sv
 @@ -1,59 +0,0 @@
 -module sram_1024x8 (
 -  input  logic clk,
@@ -239,8 +268,8 @@ diff -ruN a/rtl/sram_1024x8.sv b/rtl/sram_1024x8.sv
 -
 -endmodule
 diff -ruN a/rtl/sram_512x32_bank.sv b/rtl/sram_512x32_bank.sv
---- a/rtl/sram_512x32_bank.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/sram_512x32_bank.sv	2026-12-21 10:41:30.043878661 +0000
+--- a/rtl/sram_512x32_bank.sv
++++ b/rtl/sram_512x32_bank.sv
 @@ -0,0 +1,60 @@
 +module sram_512x32_bank (
 +  input  logic clk,
@@ -303,8 +332,8 @@ diff -ruN a/rtl/sram_512x32_bank.sv b/rtl/sram_512x32_bank.sv
 +
 +endmodule
 diff -ruN a/rtl/stream_engine.sv b/rtl/stream_engine.sv
---- a/rtl/stream_engine.sv	2026-12-21 10:41:00.405808039 +0000
-+++ b/rtl/stream_engine.sv	2026-12-21 10:41:06.300043600 +0000
+--- a/rtl/stream_engine.sv
++++ b/rtl/stream_engine.sv
 @@ -33,6 +33,7 @@
    output logic dmem_rd_valid,
    output logic [9:0] dmem_rd_word,
@@ -313,7 +342,7 @@ diff -ruN a/rtl/stream_engine.sv b/rtl/stream_engine.sv
  
    output logic ctrl_valid,
    output logic [$clog2(THREADS)-1:0] ctrl_thread,
-@@ -199,6 +200,7 @@
+@@ -202,6 +203,7 @@
      .dmem_rd_valid(dmem_rd_valid),
      .dmem_rd_word(dmem_rd_word),
      .dmem_rd_data(dmem_rd_data),
@@ -322,9 +351,9 @@ diff -ruN a/rtl/stream_engine.sv b/rtl/stream_engine.sv
      .thread_event(thread_event),
      .thread_cause(thread_cause),
 diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
---- a/rtl/stream_packer.sv	2026-12-21 10:41:00.405871558 +0000
-+++ b/rtl/stream_packer.sv	2026-12-21 10:41:06.308131676 +0000
-@@ -19,6 +19,7 @@
+--- a/rtl/stream_packer.sv
++++ b/rtl/stream_packer.sv
+@@ -20,6 +20,7 @@
    output logic dmem_rd_valid,
    output logic [9:0] dmem_rd_word,
    input  logic [31:0] dmem_rd_data,
@@ -332,7 +361,7 @@ diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
  
    input  logic [THREADS-1:0] thread_enable,
    input  logic [THREADS-1:0] thread_event,
-@@ -60,6 +61,7 @@
+@@ -62,6 +63,7 @@
    logic beat_start;
    logic issue_high;
    logic issue_last;
@@ -340,7 +369,7 @@ diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
  
    // a beat starts only when the fifo has room for it behind every beat in flight, so returning
    // data never waits
-@@ -69,6 +71,7 @@
+@@ -71,6 +73,7 @@
    assign issue_high = issue_high_q && !hold;
    assign dmem_rd_valid = beat_start || issue_high;
    assign dmem_rd_word = issue_word_q;
@@ -348,7 +377,7 @@ diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
  
    // read data returns two cycles after the request
    logic [1:0] tag_valid_q;
-@@ -80,7 +83,7 @@
+@@ -82,7 +85,7 @@
      if (hold) begin
        tag_valid_q <= '0;
      end else begin
@@ -357,7 +386,7 @@ diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
      end
      tag_high_q <= {tag_high_q[0], issue_high};
      tag_last_q <= {tag_last_q[0], issue_last};
-@@ -212,7 +215,7 @@
+@@ -214,7 +217,7 @@
      if (reply_start) begin
        issue_word_q <= reply_word;
        issue_remaining_q <= reply_count;
@@ -366,7 +395,7 @@ diff -ruN a/rtl/stream_packer.sv b/rtl/stream_packer.sv
        issue_word_q <= issue_word_q + 10'd1;
        issue_remaining_q <= issue_remaining_q - 11'd1;
      end
-@@ -222,14 +225,14 @@
+@@ -224,14 +227,14 @@
      if (hold)
        issue_high_q <= 1'b0;
      else
