@@ -315,8 +315,8 @@ foreach bterm [$block getBTerms] {
         lappend loose [$bterm getName]
       }
       switch [lsearch -exact $distances $nearest] {
-        0 { lappend south [list [$box xMin] [$bterm getName]] }
-        1 { lappend west [list [$box yMax] [$bterm getName]] }
+        0 { lappend south [list [$box xMin] [$bterm getName] [$box getDX]] }
+        1 { lappend west [list [$box yMax] [$bterm getName] [$box getDY]] }
         default { lappend elsewhere [$bterm getName] }
       }
     }
@@ -347,6 +347,27 @@ set west_found [lmap pin [lsort -integer -decreasing -index 0 $west] {lindex $pi
 judge west_pins [expr {$west_found eq $west_order}] "[llength $west_found] pins from north to south: $west_found"
 judge other_sides [expr {[llength $elsewhere] == 0}] "[llength $elsewhere] pins on the north or east edge $elsewhere"
 judge pins_on_edge [expr {[llength $loose] == 0}] "[llength $loose] pins off the die edge $loose"
+
+# each pin row inside the core's span of its edge, at the flow's pitch
+proc pin_row {name positions low high pitch} {
+  set positions [lsort -integer $positions]
+  set step [expr {round($pitch * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set gaps {}
+  foreach first [lrange $positions 0 end-1] second [lrange $positions 1 end] {
+    lappend gaps [expr {$second - $first}]
+  }
+  set uneven [lsort -unique -real [lmap gap $gaps {if {$gap == $step} continue; microns $gap}]]
+  set outside [llength [lmap position $positions {if {$position >= $low && $position <= $high} continue; set position}]]
+  set length [expr {[lindex $positions end] - [lindex $positions 0]}]
+  set spacing [expr {[llength $uneven] == 0 ? "every gap $pitch um" : "gaps of $uneven um besides $pitch"}]
+  set span [format "%.2f um over a core span of %.2f um" [microns $length] [microns [expr {$high - $low}]]]
+  judge $name [expr {[llength $positions] > 1 && [llength $uneven] == 0 && $outside == 0 && $length <= $high - $low}] \
+    "[llength $positions] pins, $span, $spacing, $outside outside the span"
+}
+pin_row south_pin_row [lmap pin $south {expr {[lindex $pin 0] + [lindex $pin 2] / 2}}] \
+  [$core xMin] [$core xMax] [setting SOUTH_PIN_PITCH]
+pin_row west_pin_row [lmap pin $west {expr {[lindex $pin 0] - [lindex $pin 2] / 2}}] \
+  [$core yMin] [$core yMax] [setting WEST_PIN_PITCH]
 
 # routing layers
 set low [[$tech findLayer [setting MIN_ROUTING_LAYER]] getRoutingLevel]

@@ -12,9 +12,10 @@ Placement and pins
 
 The block is a rectangle of 2323.46 by 1863.20 um, long side south, with its core 10.12 um in from the
 east and west edges and 10.88 um in from the north and south edges. The stream ports sit on the south
-edge on met2, in the hub's order from the south-west corner, at a 15.64 um pitch around the middle of
-the edge, so the fabric hub abuts the south side. Clocks, resets, scan and the thread events sit on the
-west edge on met3 at a 13.6 um pitch. The north and east edges have no pins. Signals inside the block
+edge on met2, in the hub's order from the south-west corner, at a 15.18 um pitch (33 met2 tracks)
+centred on the core, so the fabric hub abuts the south side. The row spans 2261.82 um, from x = 30.59 um
+to x = 2292.41 um, inside the core's x range. Clocks, resets, scan and the thread events sit on the west
+edge on met3 at a 13.6 um pitch (20 met3 tracks), centred on the core. The north and east edges have no pins. Signals inside the block
 use met1 to met4, and met5 carries only the block's power straps.
 
 Power

@@ -54,7 +54,7 @@ export MACRO_TOP_OFFSET = 0.8
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export SOUTH_PIN_LAYER = met2
 export WEST_PIN_LAYER = met3
-export SOUTH_PIN_PITCH = 15.64
+export SOUTH_PIN_PITCH = 15.18
 export WEST_PIN_PITCH = 13.6
 
 # grid and taps

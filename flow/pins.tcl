@@ -13,18 +13,20 @@ proc bus_bits {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-proc track_position {layer_name microns direction} {
+# first track at or nearest a place, and the step between pins, in database units
+proc track_grid {layer_name microns direction pitch} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   if {$direction eq "x"} {
-    set origin [lindex [$grid getGridPatternX 0] 0]
-    set step [lindex [$grid getGridPatternX 0] 2]
+    lassign [$grid getGridPatternX 0] origin count step
   } else {
-    set origin [lindex [$grid getGridPatternY 0] 0]
-    set step [lindex [$grid getGridPatternY 0] 2]
+    lassign [$grid getGridPatternY 0] origin count step
   }
-  set tracks [expr {round(($microns * $dbu - $origin) / double($step))}]
-  expr {double($origin + $tracks * $step) / $dbu}
+  set pin_step [expr {round($pitch * $dbu)}]
+  if {$pin_step % $step != 0} {
+    utl::error FLW 922 "pin pitch $pitch um is not a whole number of $layer_name tracks"
+  }
+  list [expr {$origin + round(($microns * $dbu - $origin) / double($step)) * $step}] $pin_step
 }
 
 # south edge in the hub's order, from the south-west corner
@@ -43,11 +45,12 @@ set x [expr {$core_middle - ([llength $south_pins] - 1) * $::env(SOUTH_PIN_PITCH
 if {[info exists ::env(SOUTH_PIN_START)]} {
   set x $::env(SOUTH_PIN_START)
 }
+lassign [track_grid $::env(SOUTH_PIN_LAYER) $x x $::env(SOUTH_PIN_PITCH)] x step
 set y [expr {double([$die yMin]) / $dbu}]
 foreach pin $south_pins {
-  place_pin -pin_name $pin -layer $::env(SOUTH_PIN_LAYER) \
-    -location [list [track_position $::env(SOUTH_PIN_LAYER) $x x] $y] -force_to_die_boundary
-  set x [expr {$x + $::env(SOUTH_PIN_PITCH)}]
+  place_pin -pin_name $pin -layer $::env(SOUTH_PIN_LAYER) -location [list [expr {double($x) / $dbu}] $y] \
+    -force_to_die_boundary
+  incr x $step
 }
 
 # west edge, from north to south, around the middle of the core
@@ -55,11 +58,12 @@ set west_pins [list core_clk fab_clk core_rst_n fab_rst_n scan_en {*}[bus_bits s
   {*}[bus_bits thread_event]]
 set core_centre [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set y [expr {$core_centre + ([llength $west_pins] - 1) * $::env(WEST_PIN_PITCH) / 2.0}]
+lassign [track_grid $::env(WEST_PIN_LAYER) $y y $::env(WEST_PIN_PITCH)] y step
 set x [expr {double([$die xMin]) / $dbu}]
 foreach pin $west_pins {
-  place_pin -pin_name $pin -layer $::env(WEST_PIN_LAYER) \
-    -location [list $x [track_position $::env(WEST_PIN_LAYER) $y y]] -force_to_die_boundary
-  set y [expr {$y - $::env(WEST_PIN_PITCH)}]
+  place_pin -pin_name $pin -layer $::env(WEST_PIN_LAYER) -location [list $x [expr {double($y) / $dbu}]] \
+    -force_to_die_boundary
+  incr y -$step
 }
 
 # every port placed
