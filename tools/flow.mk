@@ -151,8 +151,9 @@ pnr-check: pnr-place
 	  CHECK_FLOW_SDC=$(LAYOUT_RESULTS)/3_place.sdc \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) checks/placed_check.tcl
 
-# the check must fail on a design that breaks the floorplan
-pnr-check-cases: $(LAYOUT_VIEWS)
+# the check must fail on a design that breaks the floorplan, and on the placed design with release 1.6's
+# pins: a south row at 15.64 um with its end pins in the die's corners, and a west pin one track low
+pnr-check-cases: $(LAYOUT_VIEWS) $(LAYOUT_PLACED_DEF)
 	if $(LAYOUT_CHECK_ENV) CHECK_DESIGN=tests/cases/placed_check/placed_bad.def \
 	  CHECK_NETLIST=tests/cases/placed_check/placed_bad.v CHECK_SDC=tests/cases/placed_check/placed_bad.sdc \
 	  $(LAYPNR) -exit -no_init checks/placed_check.tcl > $(LAYOUT_DIR)/placed_bad.log 2>&1; then \
@@ -160,6 +161,16 @@ pnr-check-cases: $(LAYOUT_VIEWS)
 	else \
 	  grep '^FAIL' $(LAYOUT_DIR)/placed_bad.log; echo "placed check failed the bad design, as it must"; \
 	fi
+	python3 tests/cases/placed_check/move_pins.py $(LAYOUT_PLACED_DEF) $(LAYOUT_DIR)/old_pins.def 15.64 'thread_event[0]' 1
+	if $(LAYOUT_CHECK_ENV) CHECK_DESIGN=$(LAYOUT_DIR)/old_pins.def CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) checks/placed_check.tcl > $(LAYOUT_DIR)/old_pins.log 2>&1; then \
+	  echo "placed check passed pins off the core's span"; exit 1; \
+	fi
+	grep '^FAIL' $(LAYOUT_DIR)/old_pins.log
+	grep -q '^FAIL south_pin_row: 150 pins, 2323.00 um over a core span of 2303.22 um, gaps of 11.96 15.64 um besides 15.18, 2 outside' \
+	  $(LAYOUT_DIR)/old_pins.log
+	grep -q '^FAIL west_pin_row: 19 pins, .*, gaps of 12.92 14.28 um besides 13.6, 0 outside' $(LAYOUT_DIR)/old_pins.log
+	@echo "placed check failed the south row at 15.64 um and the west pin one track low, as it must"
 
 # the grid's straps must leave room for a met4 jog above every connected pin on a macro's top edge
 pnr-strap-check: pnr-floorplan
