@@ -492,8 +492,10 @@ the floorplan, the pin file and two figures of the plan.
        forwarding would replace only lane 1.
      - serious
      - An outbound read that meets a partial store to its word at the same edge is issued again at the
-       next edge. Full-word stores and inbound writes keep the forwarding. The wait and its bound are
-       stated in doc/interface.rst, "Five-macro derivative".
+       next edge, at most twice. At the third edge the partial store is squashed and replayed in its
+       thread's next slot, and the read issues. Full-word stores and inbound writes keep the forwarding.
+       The interface specification states the wait and its bound in its section "Five-macro
+       derivative".
      - ``make five-macro-banked`` against a stricter 512x32 model that flags a read meeting a masked
        write of its word; in ``make five-macro-banked-cases`` a copy without the wait fails with that
        flag in both banks. The locked testbench passes on the patched RTL and in sign-off

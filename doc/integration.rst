@@ -198,9 +198,11 @@ centred on the core. The chip grid must join each of the level's own 62 met5 str
 views are delivered in ``build/handoff/five_macro`` with the same files as A0's, and no view of another
 level may be mixed with them.
 
-The function at the ports is the compact derivative's, cycle for cycle, except that an outbound read
-reply can enter the outbound FIFO later where its read meets a partial store to the same word
-(doc/interface.rst, "Five-macro derivative"). Its data and order do not change. ``scan_en`` holds every
+The function at the ports is the compact derivative's, cycle for cycle, except where an outbound read
+meets a partial store to its word. The read then waits, at most two cycles, and a partial store that
+meets a read that has already waited two cycles is squashed and replayed in its thread's next slot
+(interface specification, "Five-macro derivative"). The reply's beats and order are those of the compact
+derivative, and each word is the value that it holds in the cycle in which its read is issued. ``scan_en`` holds every
 clock gate open, so scan shifts through all four chains. The workload power at the typical corner is
 60.9 mW, an estimate because the SRAMs have typical views only.
 

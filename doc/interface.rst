@@ -259,11 +259,12 @@ Message replay
 A packet whose slot 2 holds a message store is squashed when the outbound FIFO cannot take the message in
 that cycle, that is when the FIFO is full or a reply owns it (see `Outbound FIFO ownership`_). The core
 side sees the FIFO's free entries one cycle after its synchronized read pointer moves, so a message store
-can also be squashed in the cycle after an entry frees. A squashed
-packet has no effect: it writes no register, memory or message, takes no branch, does not stop the thread
-and leaves the PC unchanged, so the packet is fetched again in its thread's next slot. A thread that keeps
-meeting a full FIFO therefore retries in every one of its slots until the message goes out. Other threads
-are not affected.
+can also be squashed in the cycle after an entry frees. A reply's first beat and the null beat can take a
+freed entry in the cycle in which the synchronized read pointer moves, one cycle before a message store
+can. A squashed packet has no effect: it writes no register, memory or message, takes no branch, does not
+stop the thread and leaves the PC unchanged, so the packet is fetched again in its thread's next slot. A
+thread that keeps meeting a full FIFO therefore retries in every one of its slots until the message goes
+out. Other threads are not affected.
 
 Timing of issue
 ---------------
@@ -317,8 +318,8 @@ Memory write
 
 Data-memory read
    The reply (see below) returns ``count`` words from word address ``(start + i) mod 1024``, for any
-   count from 0 to 2047. Beats after
-   the header up to ``tlast`` are ignored.
+   count from 0 to 2047. Beats after the header up to ``tlast`` are ignored, and they are discarded while
+   the reply is written.
 
 Thread control
    Sets the thread's PC to bits 8:0 of the start field and its enable to bit 44, and clears its event and
@@ -326,7 +327,8 @@ Thread control
    thread's own packets`_.
 
 Status read
-   Returns the status word. Beats after the header up to ``tlast`` are ignored.
+   Returns the status word. Beats after the header up to ``tlast`` are ignored, and they are discarded
+   while the reply is written.
 
 Inbound timing
 --------------
@@ -357,7 +359,12 @@ is free, it takes the next one in every cycle in which that one can be taken:
    * - header after a single-beat command
      - the cycle after that command's header
    * - header after a memory write
-     - the cycle of the write's last word, but not the cycle in which the write's last beat crosses
+     - the cycle of the write's last word when that word is a high word, or a low word whose beat had
+       crossed by the cycle of the high word before it; otherwise the cycle after the last word
+   * - beat to discard (words past the count, beats after a single-beat command's header, the rest of an
+       interrupted or unknown packet)
+     - one a cycle from the cycle in which it crosses; the next header at the earliest in the cycle after
+       the ``tlast`` beat
 
 While the inbound FIFO stays backed up, the parser sets the pace at one word a cycle. When the port is
 slower than that, as with a core period of 10.0 ns or less against 20.0 ns, the port sets the pace, the
@@ -387,8 +394,8 @@ Every outbound packet has a header in bits 63:60 of its first beat.
    * - read reply
      - 1 + ceil(count / 2)
      - 63:60 = 2, 42:32 count, 9:0 start; then data beats, two words a beat, bits 31:0 first; the last
-       beat has ``tkeep = 0x0F`` when the count is odd; ``tkeep = 0xFF`` otherwise; ``tlast`` on the last
-       beat (on the header when the count is 0)
+       beat has ``tkeep = 0x0F`` when the count is odd; every other beat, the header included, has
+       ``tkeep = 0xFF``; ``tlast`` on the last beat (on the header when the count is 0)
    * - status reply
      - 1, ``tlast`` high, ``tkeep = 0xFF``
      - 63:60 = 3, and the status word
@@ -407,7 +414,7 @@ Status word
    * - Bits
      - Field
    * - 7:0
-     - enable of thread 0 to 7 (bits at and above ``THREADS`` read zero)
+     - enable of thread 0 to 7
    * - 15:8
      - event of thread 0 to 7 (the ``thread_event`` bits one cycle early)
    * - 23:16
@@ -419,7 +426,8 @@ Status word
    * - 59:56
      - revision: 0 for A0, 1 for A1
 
-The status word is sampled in the core cycle in which the reply enters the outbound FIFO.
+Fields of threads at and above ``THREADS`` read zero. The status word is sampled in the core cycle in
+which the reply enters the outbound FIFO.
 
 Requests that meet
 ==================
@@ -443,12 +451,13 @@ A read always returns the value left by every write in an earlier cycle.
 Instruction write against fetch
 -------------------------------
 
-A fetch of a packet in the same cycle as an inbound write to one of its slots sees the new word in that
-slot. A fetch in a later cycle sees every earlier write. An instruction write reaches the macro before
-any command behind it takes effect, so a thread started by a later thread-control command fetches the
-new words. The host must not count on a running thread
-executing a packet that is being rewritten as either the whole old or the whole new packet, because its
-three slots are written in three different cycles.
+An instruction word is written in the second cycle after the parser takes it. A core reset first sampled
+low in the cycle after the parser takes a word cancels that word. A fetch of a packet in the same cycle
+as an inbound write to one of its slots sees the new word in that slot. A fetch in a later cycle sees
+every earlier write. An instruction write reaches the macro before any command behind it takes effect, so
+a thread started by a later thread-control command fetches the new words. The host must not count on a
+running thread executing a packet that is being rewritten as either the whole old or the whole new
+packet, because its three slots are written in three different cycles.
 
 Outbound FIFO ownership
 -----------------------
@@ -459,7 +468,8 @@ has entered the FIFO. While a reply owns the FIFO, every message store is squash
 cycle when no reply owns the FIFO and the FIFO has a free entry enters the FIFO in that cycle, so a
 message in the cycle in which the header is taken goes ahead of the reply. Because the ownership starts
 before the reply's first beat is written, a message and a reply beat never claim one entry. A reply
-holds the parser until its last beat has entered the FIFO, so commands stay in order. Once
+holds the parser until its last beat has entered the FIFO, so commands stay in order. The parser takes the
+next header at the earliest in the cycle after the reply's last beat enters the FIFO. Once
 the reply owns the FIFO, its beats go out as room appears, so a reply is never starved by messages.
 Messages wait while replies own the FIFO, so a host that sends read or status commands back to back holds
 messages back for as long as it keeps sending them.
@@ -467,7 +477,9 @@ messages back for as long as it keeps sending them.
 Messages from different threads enter the FIFO in the order of their packets' EX1 cycles, which is the
 issue order. Replies follow their commands' order. No fairness between threads is given: when the FIFO
 drains more slowly than the threads send, the threads whose slots meet a free entry send, and a thread
-can wait for as long as the others keep sending. Each FIFO holds eight beats.
+can wait for as long as the others keep sending. Each FIFO holds eight beats. An outbound entry frees when
+its beat moves into the ``m_axis`` output register, which holds a ninth beat, so nine beats can wait while
+``m_axis`` is stalled.
 
 Thread-control write against the thread's own packets
 -----------------------------------------------------
@@ -492,8 +504,9 @@ Core reset alone
    ``core_rst_n`` low resets the core side. Every thread is disabled, every PC is 0, every event and cause
    is cleared, and ``thread_event`` is low from the second core cycle of the reset. The core-side parser,
    packer and read engine return to idle. Register and memory contents are kept. The reset cancels every
-   packet in flight in the pipeline, including a load or store in its first cycle, and a packet in EX2
-   or WB writes no register. A message store in EX1 in the cycle in which ``core_rst_n`` is first
+   packet in flight in the pipeline, including a load or store in its first cycle. Packets in EX1 and
+   EX2 in the cycle in which ``core_rst_n`` is first sampled low write no register, and the packet in WB
+   completes its writes. A message store in EX1 in the cycle in which ``core_rst_n`` is first
    sampled low may or may not be sent.
 
    The fabric side and both FIFOs are not reset. Beats that the fabric side accepted before or during the
@@ -509,23 +522,28 @@ Core reset alone
    the beat transfers. A reply that owned the outbound FIFO when the reset came is closed by a null beat,
    which the packer writes as its first entry after the reset. When none of the reply had entered the
    FIFO, the null beat stands for the whole reply. The null beat owns the FIFO until it is written, so
-   message stores are squashed until then, and the parser does not start another reply before it.
+   message stores are squashed until then. The parser takes no read or status header before the cycle
+   after the null beat enters the FIFO, so a second core reset cannot cut a reply that the null beat
+   would then stand for as well. Memory writes and thread-control commands are taken meanwhile.
 
 Fabric reset alone
-   ``fab_rst_n`` low takes the hub's packets as restarted. ``s_axis_tready`` and ``m_axis_tvalid`` are low
-   from the first rising ``fab_clk`` edge at which ``fab_rst_n`` is sampled low, since both are gated by
-   the pin register of ``fab_rst_n``. Both FIFOs are emptied,
-   and the core side's stream logic (parser, packer, read engine) is reset through a two-flop synchronizer,
-   two to three core cycles after the fabric side. An interrupted inbound packet is dropped, and an
-   interrupted reply is abandoned without a null beat. Threads keep running, and their message stores are
-   squashed and replayed until the outbound FIFO accepts again. A message pushed in the two to three core
-   cycles before the core side sees the reset is lost. A command already in the inbound FIFO in that
-   window may or may not run, and the reply of one that runs is dropped; the order there is free.
-   ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the fabric side and the core side's stream
-   logic are both out of the fabric reset; then
-   ``s_axis_tready`` rises within six ``fab_clk`` cycles of the first edge that samples ``fab_rst_n``
-   high. A core reset does not hold the ports, so this holds whether or not ``core_rst_n`` is low at that
-   time, as under a core reset alone.
+   ``fab_rst_n`` low takes the hub's packets as restarted. ``s_axis_tready`` and ``m_axis_tvalid`` are
+   low from the first rising ``fab_clk`` edge at which ``fab_rst_n`` is sampled low, since both are gated
+   by the pin register of ``fab_rst_n``. ``m_axis_tlast`` and ``m_axis_tkeep`` clear one ``fab_clk``
+   cycle after ``m_axis_tvalid`` falls. Both FIFOs are emptied, and the core side's stream logic (parser,
+   packer, read engine) is reset through a two-flop synchronizer, two to three core cycles after the
+   fabric side. An interrupted inbound packet is dropped, and an interrupted reply is abandoned without a
+   null beat. Threads keep running, and their message stores are squashed and replayed until the outbound
+   FIFO accepts again. Message stores are accepted, and lost, up to the core cycle that starts at the
+   second ``core_clk`` edge after the ``fab_clk`` edge that samples ``fab_rst_n`` low (the third when the
+   synchronizer resolves late), and squashed from the next cycle. They enter the FIFO again from the
+   cycle that starts at the third ``core_clk`` edge after the ``fab_clk`` edge that samples ``fab_rst_n``
+   high (the fourth when it resolves late). A command already in the inbound FIFO in the cycles before
+   the core side's stream logic is held may or may not run, and the reply of one that runs is dropped;
+   the order there is free. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the fabric side and
+   the core side's stream logic are both out of the fabric reset; then ``s_axis_tready`` rises within six
+   ``fab_clk`` cycles of the first edge that samples ``fab_rst_n`` high. A core reset does not hold the
+   ports, so this holds whether or not ``core_rst_n`` is low at that time, as under a core reset alone.
 
 Both resets
    Both sides reset as above. No beat is accepted or sent while the fabric reset or its handshake with
@@ -549,8 +567,9 @@ returns to zero in every cycle in which the write is granted or no write is wait
 port-0 access break the run. A packet squashed for another reason takes no port and does not count. In
 the fourth cycle of a run the write wins: the packet that holds the losing load or store is squashed and
 replayed in its thread's next slot, and that thread's replay flag (status bits 23:16) is set. A flag
-clears when the status reply that returns it enters the outbound FIFO; a set in the same cycle wins. A core reset clears the flags. A status reply that a fabric reset
-empties from the FIFO has already cleared the flags it carried, so a fabric reset can lose them.
+clears when the status reply that returns it enters the outbound FIFO; a set in the same cycle wins. A
+core reset clears the flags. A status reply that a fabric reset empties from the FIFO has already cleared
+the flags it carried, so a fabric reset can lose them.
 
 Which thread waits depends on where the idle slots fall in the rotation. A thread whose slot always
 comes fourth in a run of lost cycles loses every one of its slots for as long as the inbound write stays
@@ -566,16 +585,17 @@ The five-macro derivative (``maizuru_dsp_five_macro``) keeps the compact derivat
 function, with the data memory in two banks of 512 32-bit words, word address bit 9 choosing the bank.
 A bank reads and writes whole words, and a byte or halfword store writes its word with a partial byte
 mask. An outbound read of a word that a partial store writes in the same cycle would return undefined
-data in every lane, so that read is not issued in that cycle. The read engine issues it again in the
-next cycle, and the read reply's data, beats and order are those of the compact derivative. Only the
-cycle in which its beats enter the outbound FIFO can be later.
+data in every lane, so that read is not issued in that cycle, and the read engine offers it again in the
+next cycle. The reply's beats and order are those of the compact derivative, and each word is the value
+that it holds in the cycle in which its read is issued. Only the cycle in which a beat enters the
+outbound FIFO can be later.
 
 An outbound read and a full-word store or an inbound write of the same word in the same cycle return the
 new word, as in the other levels. A read and a write of different words, or of words in different banks,
 do not affect each other.
 
-The read waits for exactly as many cycles as follow one another with a partial store to its word. Each
-cycle's store comes from the packet of one thread, so the wait ends at the first slot whose packet does
-not store part of that word, which includes an idle slot and a squashed packet. It is therefore at most
-``THREADS - 1`` cycles unless every thread stores part of that word in every one of its packets, in which
-case it lasts for as long as they do.
+The read of each word waits at most two cycles. It waits in every cycle that holds a partial store to
+its word, and after two such cycles running it takes precedence: in the third cycle the read is issued,
+and the packet that holds the partial store is squashed and replayed in its thread's next slot, with
+that thread's replay flag set, as under the rule of `Revision A1`_. An inbound write that waits for port 0
+takes the port in that cycle.

@@ -849,9 +849,11 @@ cycles saved are worth about 0.7 mW at 12.0 ns (27.6 pJ for the two edges of a c
 
 A bank selects the whole word for a byte or halfword store, and a port 1 read of that word at the same
 edge is undefined for every byte. An outbound read that meets a partial store to its word at the same
-edge is therefore not issued, and the packer offers it again at the next edge. Full-word stores and
-inbound writes keep the forwarding. doc/interface.rst, "Five-macro derivative", states the wait and its
-bound.
+edge is therefore not issued, and the packer offers it again at the next edge. After two such waits
+the read takes precedence, and the partial store is squashed and replayed in its thread's next slot, so
+stores to one word in every slot cannot hold the reply and the commands behind it. Full-word stores and
+inbound writes keep the forwarding. The interface specification states the wait and its bound in its
+section "Five-macro derivative".
 
 Outline
 -------

@@ -5,8 +5,10 @@ Five-macro derivative memory change
 The five-macro derivative ``maizuru_dsp_five_macro`` is built from the compact derivative's patched RTL
 and ``rtl.patch``, which make applies to a copy of it (``make five-macro-rtl``, into
 ``build/five_macro/rtl``). The patch replaces the data memory's four 1024x8 byte lanes by two 512x32
-banks. The function at the ports is the compact derivative's, cycle for cycle, except for the cycle of an
-outbound read that meets a partial store to its word (doc/interface.rst, "Five-macro derivative"). A0,
+banks. The function at the ports is the compact derivative's, cycle for cycle, except where an outbound
+read meets a partial store to its word: the read waits, at most two cycles, each word of the reply is
+the value that it holds when its read is issued, and a partial store that meets a read that has waited
+two cycles is squashed and replayed (interface specification, "Five-macro derivative"). A0,
 A1, the 100 MHz grade and the compact derivative do not use the patch.
 
 Change
