@@ -13,11 +13,12 @@ include tools/banked.mk
 include tools/pr01.mk
 include tools/unit_counts.mk
 include tools/bench_threads.mk
+include tools/ports.mk
 include model/murphi/model.mk
 include tests/offsets.mk
 
 .PHONY: all function early placed-netlist equiv-placed-ci ci ci-function ci-g100-function ci-offsets ci-layout ci-equiv \
-  ci-early ci-placed-check ci-own-cases ci-compact ci-five-macro
+  ci-early ci-placed-check ci-own-cases ci-compact ci-five-macro ci-ports
 
 all: pnr
 
@@ -36,8 +37,8 @@ equiv-placed-ci: placed-netlist
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(abspath $(SCAN_DIR)/maizuru_dsp.placed.v)
 
 # CI: every step runs, and the count closes the log
-CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-layout ci-equiv ci-early ci-placed-check ci-own-cases \
-  ci-compact ci-five-macro
+CI_STEPS := ci-function ci-g100-function ci-offsets ci-threads ci-ports ci-layout ci-equiv ci-early ci-placed-check \
+  ci-own-cases ci-compact ci-five-macro
 
 ci:
 	@passed=0; failed=0; \
@@ -60,6 +61,9 @@ ci-offsets: offset-sweep offset-cases
 
 # the testbench at four and five threads, and its check on a wrong count
 ci-threads: bench-threads bench-threads-cases
+
+# the port scenarios on every level's RTL, and the faulty copies that must fail them
+ci-ports: ports-bench ports-bench-cases
 
 ci-layout: synth pnr-def
 
@@ -90,7 +94,7 @@ ci-five-macro: five-macro-place five-macro-check-cases five-macro-placed-spares 
 
 # sign-off: the level from the netlist to GDS, the sign-off command, then the project's own checks of
 # what the command does not measure
-SIGNOFF_STEPS := signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks \
+SIGNOFF_STEPS := signoff-ports signoff-layout signoff-run signoff-scan-shift signoff-xcheck signoff-spares signoff-clocks \
   signoff-a1-layout signoff-a1-run signoff-a1-equiv signoff-a1-xor signoff-a1-scan-shift signoff-a1-xcheck \
   signoff-g100-layout signoff-g100-run signoff-g100-equiv signoff-g100-scan-shift signoff-g100-xcheck \
   signoff-g100-spares signoff-g100-clocks \
@@ -115,6 +119,8 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+signoff-ports: ports-bench ports-bench-cases
 
 signoff-layout: synth pnr-check pnr-gds pnr-routed-image
 
