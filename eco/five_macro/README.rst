@@ -72,13 +72,19 @@ netlists in sign-off. ``make five-macro-banked`` runs the data memory alone agai
 for four seeds, each with directed phases in both banks and 3,000 random cycles. A byte-wise reference
 checks the port 0 arbitration, ``ls_rdata`` and ``rd_data`` two edges after each request, ``rd_wait`` at
 every edge, that only the addressed bank's ports are selected, and that bytes a masked store leaves alone
-read back unchanged. A waiting read is offered again at each following edge, as the packer does.
+read back unchanged. A waiting read is offered again at each following edge, as the packer does. The
+reference squashes a partial store at a read's third edge as the bound requires, and eight directed phases
+in each bank reach the bound: four partial stores against one read, the same with an inbound write
+waiting, runs of two broken by a gap, a full-word store, a store to another word, a store to the other
+bank or a withdrawn read, and stores to another word only. Random traffic draws more stores to a waiting
+read's word and reaches the bound 7 to 13 times a seed. A wrong squash or wait at the bound is flagged as
+read-bound.
 
 The strict 512x32 model flags a port 1 read that meets a port 0 write still in progress
 (read-after-write), a port 0 write that meets a port 1 read still in progress (write-after-read), and a
 read that meets a masked write of its word at the same edge (read-meets-partial-write).
-``make five-macro-banked-cases`` applies each of the seven patches of tests/cases/banked to a copy of the RTL,
-and every seed must fail as listed.
+``make five-macro-banked-cases`` applies each of the eight patches of tests/cases/banked to a copy of the
+RTL, and every seed must fail as listed.
 
 .. list-table::
    :header-rows: 1
@@ -106,14 +112,18 @@ and every seed must fail as listed.
      - arbitration in the directed phases, as the run's first error
    * - ``read_wait_any_word``
      - ``rd_wait`` raised by a partial store to any word
-     - read-wait, in both banks
+     - arbitration, and read-wait, read-bound, data and select in both banks
+   * - ``no_read_bound``
+     - ``read_squash`` tied low, so a read waits for as long as partial stores to its word go on
+     - read-bound, data, select and masked-write, in both banks
 
 A wrong grant sends the bench's reference contents apart from the banks', so later flags of any bank and
-direction follow it; for ``arbitration_two_losses`` the check asks only that the arbitration flags in the
-directed phases and that its mismatch is the run's first error. Every other case must flag in exactly its
-listed banks and directions. The arbitration fault is caught first in the directed phase of a squashed
+direction follow it. Where a case lists arbitration or read-bound, the bench notes every flag raised up to
+and including the first wrong squash or grant, and those must be exactly the listed ones, while any flag
+may follow. Every other case must flag in exactly its listed banks and directions. The arbitration fault is caught first in the directed phase of a squashed
 byte store, and random traffic then adds two to four mismatches of its own.
 
-Random traffic gives only about 40 to 50 read waits in 3,000 cycles, most of the waits coming from the
-directed phases. The test follows the RTL's own ``rd_wait``, so a wrong wait is flagged by the wait check
+Random traffic gives only about 40 to 50 plain read waits in 3,000 cycles, most of the waits coming from
+the directed phases. No phase aims at the A1 rule and the bound on the same edge, and no store without
+lanes is generated. The test follows the RTL's own ``rd_wait``, so a wrong wait is flagged by the wait check
 at its edge, and the read's data is checked only at the edge where it is issued.

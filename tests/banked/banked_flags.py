@@ -7,22 +7,24 @@ import sys
 
 BANKS = ["bank0", "bank1"]
 DIRECTIONS = ["read-after-write", "write-after-read", "read-meets-partial-write", "masked-write",
-              "read-wait", "data", "select"]
+              "read-wait", "read-bound", "data", "select"]
 
-FLAGS = re.compile(r"^(DIRECTED|TOTAL) (bank\d) " + " ".join(r"%s (\d+)" % name for name in DIRECTIONS) + "$")
-ARBITRATION = re.compile(r"^(DIRECTED|TOTAL) arbitration (\d+)$")
+# a wrong squash or grant of port 0, after which the reference's contents may differ from the banks'
+GRANT_ERRORS = ["arbitration", "read-bound"]
+
+PARTS = "DIRECTED|TOTAL|FIRST GRANT ERROR"
+FLAGS = re.compile(r"^(%s) (bank\d) " % PARTS + " ".join(r"%s (\d+)" % name for name in DIRECTIONS) + "$")
+ARBITRATION = re.compile(r"^(%s) arbitration (\d+)$" % PARTS)
 READS_ONLY = re.compile(r"^READS ONLY (.*): (\d+) collisions flagged$")
 SUMMARY = re.compile(r"^seed \d+: \d+ checks, \d+ mismatches, \d+ collisions flagged$")
-ARBITRATION_ERROR = re.compile(r"^ERROR: .*: ls_squash [01xz] in_accept [01xz], expected [01] [01]$")
 
 
 def read_log(path):
-    counts = {"DIRECTED": {}, "TOTAL": {}}
+    counts = {"DIRECTED": {}, "TOTAL": {}, "FIRST GRANT ERROR": {}}
     arbitration = {}
     reads_only = []
     summary = False
     verdicts = []
-    first_error = None
     with open(path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
@@ -39,13 +41,11 @@ def read_log(path):
             if match:
                 reads_only.append((match.group(1), int(match.group(2))))
                 continue
-            if first_error is None and line.startswith("ERROR"):
-                first_error = line
             if SUMMARY.match(line):
                 summary = True
             elif line in ("BANKED PASS", "BANKED FAIL"):
                 verdicts.append(line)
-    return counts, arbitration, reads_only, summary, verdicts, first_error
+    return counts, arbitration, reads_only, summary, verdicts
 
 
 def main():
@@ -68,14 +68,14 @@ def main():
         expected.add((bank, direction))
 
     try:
-        counts, arbitration, reads_only, summary, verdicts, first_error = read_log(args.log)
+        counts, arbitration, reads_only, summary, verdicts = read_log(args.log)
     except OSError as error:
         print("cannot read the log: %s" % error)
         return 1
     problems = []
 
     # the bench must have run to its end and failed
-    for part in counts:
+    for part in ("DIRECTED", "TOTAL"):
         missing = [bank for bank in BANKS if bank not in counts[part]]
         if missing:
             problems.append("no %s flags for %s" % (part, " ".join(missing)))
@@ -98,16 +98,27 @@ def main():
 
     # An expected bank and direction must flag in the directed phases, and so must the port 0 arbitration
     # where it is expected. Every other pair, and the arbitration where it is not expected, must stay clean
-    # through the whole run. A wrong grant sends the reference's contents apart from the banks', so where
-    # the arbitration is expected, later flags of any bank and direction may follow, but the run's first
-    # error must be the arbitration's.
+    # through the whole run. A wrong squash or grant (an arbitration or read-bound flag) sends the
+    # reference's contents apart from the banks', so where one is expected, later flags of any bank and
+    # direction may follow. Every flag raised up to and including the first such error must be expected.
+    grant_expected = arbitration_expected or any(direction in GRANT_ERRORS for _, direction in expected)
     summary_items = []
+    if grant_expected:
+        first = counts["FIRST GRANT ERROR"]
+        if "FIRST GRANT ERROR" not in arbitration or any(bank not in first for bank in BANKS):
+            problems.append("no wrong squash or grant")
+        else:
+            early = []
+            if arbitration["FIRST GRANT ERROR"] and not arbitration_expected:
+                early.append("arbitration")
+            early += ["%s %s" % (bank, direction) for bank in BANKS for direction in DIRECTIONS
+                      if first[bank][direction] and (bank, direction) not in expected]
+            if early:
+                problems.append("flagged up to the first wrong squash or grant: %s" % ", ".join(early))
     if arbitration_expected:
         if not arbitration["DIRECTED"]:
             problems.append("arbitration not flagged in the directed phases")
-        if first_error is None or not ARBITRATION_ERROR.match(first_error):
-            problems.append("the first error is not the arbitration's: %s" % first_error)
-    elif arbitration["TOTAL"]:
+    elif arbitration["TOTAL"] and not grant_expected:
         problems.append("arbitration mismatches %d, not expected" % arbitration["TOTAL"])
     if arbitration["TOTAL"]:
         summary_items.append("arbitration %d (directed %d)" % (arbitration["TOTAL"], arbitration["DIRECTED"]))
@@ -118,7 +129,7 @@ def main():
             if (bank, direction) in expected:
                 if not directed:
                     problems.append("%s %s not flagged in the directed phases" % (bank, direction))
-            elif total and not arbitration_expected:
+            elif total and not grant_expected:
                 problems.append("%s %s flagged %d times, not expected" % (bank, direction, total))
             if total:
                 summary_items.append("%s %s %d (directed %d)" % (bank, direction, total, directed))

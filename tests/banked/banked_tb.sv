@@ -57,6 +57,7 @@ module tb;
   logic [3:0] known [1024];
   logic [3:0] kept [1024];
   logic [1:0] lost;
+  logic [1:0] read_waits;
   logic read_waited = 1'b0;
 
   typedef struct {
@@ -75,7 +76,12 @@ module tb;
   int checks = 0;
   int mismatches = 0;
   int arbitration_errors = 0;
+  bit grant_error_seen = 0;
+  int bound_squashes = 0;
+  int bound_accepts = 0;
+  int bounds_missed = 0;
   int wait_errors [2];
+  int bound_errors [2];
   int masked_errors [2];
   int data_errors [2];
   int select_errors [2];
@@ -88,11 +94,13 @@ module tb;
     end
     for (int bank = 0; bank < 2; bank++) begin
       wait_errors[bank] = 0;
+      bound_errors[bank] = 0;
       masked_errors[bank] = 0;
       data_errors[bank] = 0;
       select_errors[bank] = 0;
     end
     lost = '0;
+    read_waits = '0;
     read_next.valid = 0;
     load_next.valid = 0;
   end
@@ -107,9 +115,9 @@ module tb;
 
   task automatic report_bank(input string label, input int bank, input int reads, input int writes,
                              input int partials);
-    $display("%s bank%0d read-after-write %0d write-after-read %0d read-meets-partial-write %0d masked-write %0d read-wait %0d data %0d select %0d",
-             label, bank, reads, writes, partials, masked_errors[bank], wait_errors[bank], data_errors[bank],
-             select_errors[bank]);
+    $display("%s bank%0d read-after-write %0d write-after-read %0d read-meets-partial-write %0d masked-write %0d read-wait %0d read-bound %0d data %0d select %0d",
+             label, bank, reads, writes, partials, masked_errors[bank], wait_errors[bank], bound_errors[bank],
+             data_errors[bank], select_errors[bank]);
   endtask
 
   // macro flags by the port whose access came second, then the bench's own checks by bank
@@ -119,6 +127,14 @@ module tb;
     report_bank(label, 1, u_data_memory.u_bank1.u_macro.read_collisions,
                 u_data_memory.u_bank1.u_macro.write_collisions, u_data_memory.u_bank1.u_macro.partial_collisions);
     $display("%s arbitration %0d", label, arbitration_errors);
+  endtask
+
+  // A wrong squash or grant sends the reference's contents apart from the banks', so the verdict needs the
+  // flags that were raised up to the first one.
+  task automatic note_grant_error();
+    if (grant_error_seen) return;
+    grant_error_seen = 1;
+    report_flags("FIRST GRANT ERROR");
   endtask
 
   // A defined but wrong value in a kept lane can only have been written by the masked store. An unknown
@@ -148,6 +164,9 @@ module tb;
 
   // reference step at an edge, from the inputs that the RTL takes at that edge
   task automatic reference_edge();
+    logic arbitration_squash;
+    logic read_third;
+    logic bound;
     logic squash;
     logic grant;
     logic accept;
@@ -160,15 +179,33 @@ module tb;
     logic [1:0] rw_selects;
     logic [1:0] read_selects;
 
-    // port 0 arbitration
-    squash = ls_request && in_valid && lost == 2'd3;
+    // a read that the bench offers afresh, because the RTL issued the last one, has not waited
+    if (!read_waited) read_waits = 2'd0;
+
+    // port 0 arbitration, then the read's bound after two waits
+    arbitration_squash = ls_request && in_valid && lost == 2'd3;
+    read_third = rd_valid && read_waits == 2'd2;
+    bound = read_third && ls_request && ls_write && ls_lane_enable != 4'hf && ls_word == rd_word;
+    squash = arbitration_squash || bound;
     grant = ls_request && !squash;
     accept = in_valid && !grant && !rst;
+    bound_squashes += int'(bound);
+    bound_accepts += int'(bound && accept);
+
+    // A wrong squash or grant in the read's third cycle is put down to the bound unless the inbound write
+    // is due to win there as well.
     checks += 2;
     if (ls_squash !== squash || in_accept !== accept) begin
       mismatches++;
-      arbitration_errors++;
-      $error("%s: ls_squash %b in_accept %b, expected %b %b", phase, ls_squash, in_accept, squash, accept);
+      if (read_third && !arbitration_squash) begin
+        bound_errors[rd_word[BANK_BIT]]++;
+        $error("%s: ls_squash %b in_accept %b with a read of word %0d after two waits, expected %b %b", phase,
+               ls_squash, in_accept, rd_word, squash, accept);
+      end else begin
+        arbitration_errors++;
+        $error("%s: ls_squash %b in_accept %b, expected %b %b", phase, ls_squash, in_accept, squash, accept);
+      end
+      note_grant_error();
     end
     lost = (rst || !in_valid || !grant) ? 2'd0 : lost + 2'd1;
 
@@ -182,9 +219,14 @@ module tb;
     checks++;
     if (rd_wait !== wait_expected) begin
       mismatches++;
-      wait_errors[rd_word[BANK_BIT]]++;
+      if (bound) bound_errors[rd_word[BANK_BIT]]++;
+      else wait_errors[rd_word[BANK_BIT]]++;
       $error("%s: rd_wait %b with a read of word %0d, expected %b", phase, rd_wait, rd_word, wait_expected);
     end
+
+    // The count of waits follows the expected rd_wait, not the RTL's, so that a wrong wait cannot move
+    // the bound along with it.
+    read_waits = (rst || !wait_expected) ? 2'd0 : read_waits + 2'd1;
 
     // The bench follows rd_wait as the packer does, so a read that the RTL holds is offered again at the
     // next edge, and one that it issues is checked, even where rd_wait itself was wrong.
@@ -310,6 +352,16 @@ module tb;
   task automatic end_reads_only_phase(input int flags_before);
     cycles(3);
     $display("READS ONLY %s: %0d collisions flagged", phase, collisions() - flags_before);
+  endtask
+
+  // each bound phase must bring its read to the bound exactly once, or it has tested nothing
+  task automatic end_bound_phase(input int flags_before, input int squashes_before);
+    if (bound_squashes - squashes_before != 1) begin
+      bounds_missed++;
+      $display("PHASE %s: the read reached its bound %0d times, expected once", phase,
+               bound_squashes - squashes_before);
+    end
+    end_phase(flags_before);
   endtask
 
   function automatic string edges(input int gap);
@@ -481,6 +533,107 @@ module tb;
     end_phase(flags);
   endtask
 
+  // partial stores at four edges against one read, which takes precedence at the third
+  task automatic bound_over_stores(input string name, input logic [9:0] word);
+    int flags = collisions();
+    int squashes = bound_squashes;
+    begin_phase(name);
+    read(word);
+    store(word, 32'h0000_a1b2, 4'b0011);
+    cycle();
+    idle();
+    store(word, 32'h0000_00c3, 4'b0001);
+    cycle();
+    idle();
+    store(word, 32'h0000_00d4, 4'b0001);
+    cycle();
+    idle();
+    store(word, 32'he500_0000, 4'b1000);
+    cycle();
+    idle();
+    cycle();
+    read(word);
+    cycle();
+    idle();
+    end_bound_phase(flags, squashes);
+  endtask
+
+  // The inbound write loses two edges to the stores and takes port 0 at the third, before its own rule
+  // would let it win, and the read is issued with the write forwarded.
+  task automatic bound_admits_inbound(input string name, input logic [9:0] word);
+    int flags = collisions();
+    int squashes = bound_squashes;
+    begin_phase(name);
+    read(word);
+    for (int step = 0; step < 3; step++) begin
+      store(word, 32'h0000_0031 << (8 * step), 4'b0001 << step);
+      inbound(word, 32'h6e7f_8091);
+      cycle();
+      idle();
+    end
+    cycle();
+    read(word);
+    cycle();
+    idle();
+    end_bound_phase(flags, squashes);
+  endtask
+
+  // Two waits are ended at the third edge by a store that must not be squashed (none where the lanes are
+  // 0) or by the read being withdrawn, then a new run of three partial stores reaches the bound.
+  task automatic bound_restarts(input string name, input logic [9:0] word, input logic [9:0] third_word,
+                                input logic [3:0] third_lanes, input bit withdraw);
+    int flags = collisions();
+    int squashes = bound_squashes;
+    begin_phase(name);
+    read(word);
+    store(word, 32'h0000_1700, 4'b0010);
+    cycle();
+    idle();
+    store(word, 32'h0028_0000, 4'b0100);
+    cycle();
+    idle();
+    if (third_lanes != 4'h0) store(third_word, 32'h3948_5a6b, third_lanes);
+    if (withdraw) rd_valid = 1'b0;
+    cycle();
+    idle();
+    read(word);
+    for (int step = 0; step < 3; step++) begin
+      store(word, 32'h7c8d_0000 + 32'(step), 4'b0011);
+      cycle();
+      idle();
+    end
+    cycle();
+    read(word);
+    cycle();
+    idle();
+    end_bound_phase(flags, squashes);
+  endtask
+
+  // partial stores to another word neither hold the read nor count towards its bound
+  task automatic bound_ignores_other_word(input string name, input logic [9:0] word,
+                                          input logic [9:0] other);
+    int flags = collisions();
+    int squashes = bound_squashes;
+    begin_phase(name);
+    for (int step = 0; step < 2; step++) begin
+      read(word);
+      store(other, 32'h9e00_af00 >> (8 * step), 4'b1010 >> step);
+      cycle();
+      idle();
+    end
+    read(word);
+    for (int step = 0; step < 3; step++) begin
+      store(word, 32'h0000_b0c1 + 32'(step << 4), 4'b0011);
+      cycle();
+      idle();
+    end
+    cycle();
+    read(word);
+    cycle();
+    idle();
+    end_bound_phase(flags, squashes);
+  endtask
+
   // port 0 alternating between the banks, then port 1, then both in opposite banks
   task automatic alternate_banks(input string name, input int offset);
     int flags = collisions();
@@ -524,6 +677,8 @@ module tb;
 
   task automatic random_cycles(input int count);
     int flags = collisions();
+    int squashes = bound_squashes;
+    int accepts = bound_accepts;
     begin_phase("random");
     repeat (count) begin
       idle();
@@ -531,13 +686,20 @@ module tb;
         if ($urandom_range(1) == 1) store(random_word(), $urandom, random_lanes());
         else load(random_word());
       end
+
+      // A held read draws more stores to its word, and some new reads take the word being stored, so
+      // that the traffic reaches the read's bound a few times a seed.
+      if (read_waited && $urandom_range(99) < 60) store(rd_word, $urandom, random_lanes());
       if ($urandom_range(99) < 30) inbound(random_word(), $urandom);
-      if (!read_waited && $urandom_range(99) < 50) read(random_word());
+      if (!read_waited && $urandom_range(99) < 50)
+        read((ls_request && ls_write && $urandom_range(99) < 30) ? ls_word : random_word());
       if ($urandom_range(99) < 15) idle();
       cycle();
     end
     idle();
     end_phase(flags);
+    $display("PHASE random: %0d reads issued at the bound, %0d of them with an inbound write accepted",
+             bound_squashes - squashes, bound_accepts - accepts);
   endtask
 
   int seed;
@@ -604,6 +766,26 @@ module tb;
       read_then_load($sformatf("bank %0d read, load 1 edge later", bank), word_of(bank, 2), 1);
     end
 
+    // the read's bound over partial stores to its word
+    for (int bank = 0; bank < 2; bank++) begin
+      bound_over_stores($sformatf("bank %0d partial stores at four edges hold a read for two", bank),
+                        word_of(bank, 7));
+      bound_admits_inbound($sformatf("bank %0d read bound with an inbound write waiting", bank),
+                           word_of(bank, 6));
+      bound_restarts($sformatf("bank %0d two partial stores, a gap, then three", bank), word_of(bank, 5),
+                     word_of(bank, 5), 4'h0, 0);
+      bound_restarts($sformatf("bank %0d two partial stores, a full store, then three", bank),
+                     word_of(bank, 4), word_of(bank, 4), 4'hf, 0);
+      bound_restarts($sformatf("bank %0d two partial stores, one to another word, then three", bank),
+                     word_of(bank, 5), word_of(bank, 6), 4'b0100, 0);
+      bound_restarts($sformatf("bank %0d two partial stores, one in the other bank, then three", bank),
+                     word_of(bank, 4), word_of(1 - bank, 4), 4'b1000, 0);
+      bound_restarts($sformatf("bank %0d two partial stores, a third with the read withdrawn, then three",
+                               bank), word_of(bank, 5), word_of(bank, 5), 4'b0001, 1);
+      bound_ignores_other_word($sformatf("bank %0d partial stores to another word, then three to the read's",
+                                         bank), word_of(bank, 3), word_of(bank, 2));
+    end
+
     alternate_banks("alternating banks", 3);
 
     report_flags("DIRECTED");
@@ -612,11 +794,12 @@ module tb;
 
     $display("seed %0d: %0d checks, %0d mismatches, %0d collisions flagged", seed, checks, mismatches,
              collisions());
-    if (mismatches == 0 && collisions() == 0) begin
+    if (mismatches == 0 && collisions() == 0 && bounds_missed == 0) begin
       $display("BANKED PASS");
     end else begin
       $display("BANKED FAIL");
-      $error("%0d mismatches, %0d collisions flagged", mismatches, collisions());
+      $error("%0d mismatches, %0d collisions flagged, %0d bound phases missed the bound", mismatches,
+             collisions(), bounds_missed);
     end
     $finish;
   end
