@@ -45,7 +45,7 @@ five-macro-banked: $(FIVE_STAMP)
 # Faulty copies, each of which must fail every seed with flags in exactly the banks and directions listed.
 # The wrapper, the read hold and the mask are common to both banks, so those faults must flag in both.
 BANKED_CASES := no_read_wait select_only_rw select_only_read full_mask bank1_read_any_word \
-  arbitration_two_losses read_wait_any_word
+  arbitration_two_losses read_wait_any_word no_read_bound
 BANKED_FLAGS_no_read_wait := bank0:read-meets-partial-write bank1:read-meets-partial-write \
   bank0:read-wait bank1:read-wait bank0:data bank1:data
 BANKED_FLAGS_select_only_rw := bank0:read-after-write bank1:read-after-write bank0:data bank1:data
@@ -53,7 +53,10 @@ BANKED_FLAGS_select_only_read := bank0:write-after-read bank1:write-after-read
 BANKED_FLAGS_full_mask := bank0:masked-write bank1:masked-write
 BANKED_FLAGS_bank1_read_any_word := bank1:select bank1:read-meets-partial-write
 BANKED_FLAGS_arbitration_two_losses := arbitration
-BANKED_FLAGS_read_wait_any_word := bank0:read-wait bank1:read-wait
+BANKED_FLAGS_read_wait_any_word := arbitration bank0:read-wait bank1:read-wait bank0:read-bound \
+  bank1:read-bound bank0:data bank1:data bank0:select bank1:select
+BANKED_FLAGS_no_read_bound := bank0:read-bound bank1:read-bound bank0:data bank1:data \
+  bank0:masked-write bank1:masked-write bank0:select bank1:select
 
 BANKED_CASE_TARGETS := $(addprefix five-macro-banked-case-,$(BANKED_CASES))
 .PHONY: $(BANKED_CASE_TARGETS)
