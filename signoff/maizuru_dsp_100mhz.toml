@@ -78,3 +78,9 @@ reason = "FIFO words, read only from entries that the synchronized write pointer
 what = "unread_input"
 names = ["s_axis_tkeep"]
 reason = "the interface specification ignores inbound tkeep, since each command's count gives its words; the port stays for the hub's AXI4-Stream interface"
+
+# the port scenarios that the locked testbench does not reach
+[[extra_bench]]
+top = "ports_tb"
+files = ["model/maizuru_model_pkg.sv", "tb/maizuru_asm_pkg.sv", "tb/maizuru_tb_pkg.sv", "tb/maizuru_axis_checker.sv", "tests/ports/ports_tb.sv"]
+plusargs = ["+test=read_wait +seed=1", "+test=second_reset +seed=1", "+test=owed_commands +seed=1", "+test=read_wait +seed=2", "+test=second_reset +seed=2", "+test=owed_commands +seed=2"]

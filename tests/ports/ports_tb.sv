@@ -33,9 +33,14 @@ module ports_tb #(
   wire m_axis_tlast;
   logic m_axis_tready = 0;
 
+  // a netlist has no parameters, so only builds at another thread count pass THREADS down
+`ifdef BENCH_SETS_THREADS
   maizuru_dsp #(
     .THREADS(THREADS)
   ) dut (
+`else
+  maizuru_dsp dut (
+`endif
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .core_rst_n(core_rst_n),
@@ -630,10 +635,10 @@ module ports_tb #(
     finishing = 1;
     $display("%0d core cycles, %0d beats in", core_cycle, crossing_cycle.size());
     if (errors == 0) begin
-      $display("PORTS PASS");
+      $display("BENCH PASS");
       $finish;
     end else begin
-      $display("PORTS FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors)", errors);
       $fatal(1, "%0d errors", errors);
     end
   endtask
