@@ -20,7 +20,7 @@ PORTS_UNITS := $(notdir $(A0_RTL))
 PORTS_UNITS_FIVE_MACRO := $(filter-out sram_1024x8.sv,$(PORTS_UNITS)) sram_512x32_bank.sv
 PORTS_BENCH := model/maizuru_model_pkg.sv tb/maizuru_asm_pkg.sv tb/maizuru_tb_pkg.sv tb/maizuru_axis_checker.sv \
   tests/ports/ports_tb.sv
-PORTS_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 --top ports_tb \
+PORTS_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= -DBENCH_SETS_THREADS --timescale 1ns/1ps --threads 1 --top ports_tb \
   -GTHREADS=$(PORTS_THREADS)
 
 # a derived level's RTL is built first only where its folder is the default
@@ -36,8 +36,8 @@ define ports_files
 	printf '%s\n' $(addprefix $(2)/,$(3)) $(A1_MODELS) $(PORTS_BENCH) > $(PORTS_OUT)/$(1)/files.f
 endef
 
-# a run passes on exit 0 with PORTS PASS as its last verdict and no error line
-PORTS_PASSED = [ $$status -eq 0 ] && [ "$$(grep '^PORTS ' $$log | tail -1)" = "PORTS PASS" ] \
+# a run passes on exit 0 with BENCH PASS as its last verdict and no error line
+PORTS_PASSED = [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] \
   && ! grep -q '^ERROR\|^FATAL' $$log
 
 ports-bench: $(PORTS_STAMPS)
