@@ -194,6 +194,15 @@ if {$a1_map} {
 set map_limit 300.0
 set taken {}
 set map_lines {}
+
+# the reserve cells of the A1 groups are wired by name in eco/a1/netlist.tcl, so no part is mapped on them
+dict for {group insts} $groups {
+  foreach inst $insts {
+    if {[string match spare_*_reserve_* [$inst getName]]} {
+      dict set taken [$inst getName] 1
+    }
+  }
+}
 # own group first, then the spare named for the cell, then the nearest
 proc rank_before {rank other} {
   foreach a $rank b $other {

@@ -38,3 +38,13 @@ unset_path_exceptions -hold -from $outbound_words -to [get_clocks fab_clk]
 if {[llength $lockup_latches]} {
   unset_path_exceptions -hold -from $lockup_latches -to [get_clocks fab_clk]
 }
+
+# revision A1's margin on the port-0 path
+# The metal change puts the arbitration gates and ls_request's buffer tree between dmem_in_valid and the
+# inbound write's accept, which adds about 2.9 ns to every path through dmem_in_valid. A0's repair holds
+# those paths A1_PORT0_MARGIN short of the core period, so that the change still meets it. A level that
+# synthesizes A1's logic sets the margin to 0. Sign-off's constraints carry no such bound.
+if {[info exists ::env(A1_PORT0_MARGIN)] && $::env(A1_PORT0_MARGIN) > 0} {
+  set_max_delay [expr {[get_property [get_clocks core_clk] period] - $::env(A1_PORT0_MARGIN)}] \
+    -through [get_nets dmem_in_valid]
+}

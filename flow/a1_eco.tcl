@@ -126,8 +126,14 @@ foreach {name renamed} $a1_cuts {
     error "A1: net $name has no driver"
   }
   open_net $net
+
+  # A0's layout keeps a hook's driver from optimization, which also bars its reconnection here
+  set driver_inst [$driver getInst]
+  set driver_kept [$driver_inst isDoNotTouch]
+  $driver_inst setDoNotTouch 0
   $driver disconnect
   $driver connect [net_of $renamed]
+  $driver_inst setDoNotTouch $driver_kept
   dict set touched $name $net
 }
 

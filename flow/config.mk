@@ -74,6 +74,9 @@ export PLACE_DENSITY = 0.5
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.15
+
+# room that A0's repair keeps on the port-0 path for the A1 metal change (constraints/maizuru_dsp_repair.sdc)
+export A1_PORT0_MARGIN = 3.3
 export SKIP_REPORT_METRICS = 1
 
 # scan flops after the floorplan, spares and chains after global placement
@@ -114,7 +117,14 @@ export CAP_MARGIN = 20
 # antennas after global routing, in the hook, again after detailed routing, and then by OpenROAD's checker
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_check.tcl
+
+# routing: after the antenna check, the drivers of register clock pins over 140 ps at tt on the routed
+# wires are sized up, because the tree step only estimates the wires and sign-off allows 150 ps
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_slew.tcl
+export CLOCK_SLEW_LIMIT = 0.140
+export CLOCK_SLEW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB_FILES)
+export CLOCK_SLEW_SDC = $(PROJECT_DIR)/constraints/maizuru_dsp_func.sdc
+export TYPICAL_RCX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 
 # final timing on extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

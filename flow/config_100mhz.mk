@@ -4,6 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # A1's logic is synthesized, so the spares are the ordinary mix without A1's own groups
 export SPARES_A1_GROUPS = 0
+export A1_PORT0_MARGIN = 0
+
+# routing: the antenna check alone, since the tree's routed slew stays under 140 ps at tt
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_check.tcl
 
 # core_clk tree: a root at the west pin, a trunk to the middle band and its two branches brought to one
 # mean arrival (flow/cts_100mhz.tcl, flow/cts_repair_100mhz.tcl), with trees of clock buffers alone below

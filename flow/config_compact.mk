@@ -32,6 +32,10 @@ export SOUTH_PIN_PITCH = 14.26
 
 # A1's logic is synthesized, so the spares are the ordinary mix without A1's own groups
 export SPARES_A1_GROUPS = 0
+export A1_PORT0_MARGIN = 0
+
+# routing: the antenna check alone, since the tree's routed slew stays under 140 ps at tt
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_check.tcl
 
 # The 200 um grid over the smaller outline gives 63 groups, 1.39% of cell area with A0's mixes, so each
 # group gains a multiplexer, an XOR, an OAI and an AOI22 for functional changes, the bands' groups an AND

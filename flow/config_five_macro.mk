@@ -38,6 +38,7 @@ export SOUTH_PIN_PITCH = 5.06
 
 # spares as in the compact derivative
 export SPARES_A1_GROUPS = 0
+export A1_PORT0_MARGIN = 0
 export SPARES_BAND_GATES = nand2_1 nor2_1 inv_1 a21oi_1 o21ai_1 a22oi_1 and2_1 mux2_1 xor2_1
 export SPARES_CHANNEL_GATES = nand2_1 nor2_1 inv_1 buf_2 o21ai_1 a22oi_1 mux2_1 xor2_1
 

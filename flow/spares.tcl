@@ -253,6 +253,24 @@ dict for {part entry} $a1_parts {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   dict set hook_places $part [list $x $y]
+
+  # A hook net keeps its synthesized driver and gets no buffer, and the spares that A1 hangs on it can
+  # stand over 100 um away when its cells are spread. Its driver is raised to drive strength 4 and kept
+  # from the power recovery, so that the metal change does not meet a one-stage driver with a long wire.
+  foreach name [dict get $entry hooks] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(sky130_fd_sc_hd__\w+)_([0-9]+)$} [[$inst getMaster] getName] -> function strength]
+          && $strength < 4 && [set stronger [$db findMaster ${function}_4]] ne "NULL"} {
+        puts "spares: A1 hook $name: [$inst getName] from [[$inst getMaster] getName] to ${function}_4"
+        $inst swapMaster $stronger
+      }
+      $inst setDoNotTouch 1
+    }
+  }
   if {"sdfxtp_1" ni [dict values [dict get $entry cells]]} {
     continue
   }
