@@ -149,9 +149,13 @@ $(A1_KEY): a1-key | $(A1_SPARE_MAP)
 	@cat $(LAYOUT_RESULTS)/6_final.odb $(A1_SPARE_MAP) flow/a1_eco.tcl eco/a1/netlist.tcl | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# A0's margin on the port-0 path is for A0's repair alone, so A1's report times that path against the period
 $(A1_LAYOUT_RESULTS)/6_1_fill.odb: $(A1_KEY)
 	mkdir -p $(@D) $(A1_LAYOUT_LOGS) $(A1_LAYOUT_REPORTS)
-	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(A1_LAYOUT_RESULTS)/6_1_fill.sdc
+	awk '/^set_max_delay\\$$/ { held = $$0; next } \
+	  held != "" && /-through \[get_nets \{dmem_in_valid\}\]/ { held = ""; next } \
+	  held != "" { print held; held = "" } { print }' $(LAYOUT_RESULTS)/6_1_fill.sdc > $(A1_LAYOUT_RESULTS)/6_1_fill.sdc
+	test $$(grep -c dmem_in_valid $(A1_LAYOUT_RESULTS)/6_1_fill.sdc) -eq 0
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(A1_LAYOUT_RESULTS)/
 	A1_START=$(abspath $(LAYOUT_RESULTS))/6_final.odb A1_MAP=$(abspath $(A1_SPARE_MAP)) \
 	  A1_NETLIST=$(CURDIR)/eco/a1/netlist.tcl A1_REPORTS=$(abspath $(A1_LAYOUT_REPORTS)) \

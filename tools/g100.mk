@@ -33,7 +33,7 @@ G100_LAYOUT_DIR ?= $(G100_DIR)/pnr
 G100_FLOW_CONFIG ?= flow/config_100mhz.mk
 G100_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(G100_LAYOUT_DIR) LAYOUT_NETLIST=$(G100_NETLIST) \
   FUNC_SDC=$(G100_FUNC_SDC) FLOW_CONFIG=$(G100_FLOW_CONFIG) FLOW_CONFIG_FILES="flow/config.mk $(G100_FLOW_CONFIG)" \
-  CTS_PLAN_FILES="flow/cts_100mhz.tcl flow/cts_repair_100mhz.tcl"
+  CTS_PLAN_FILES="flow/cts_100mhz.tcl flow/cts_repair_100mhz.tcl" ROUTE_PLAN_FILES= ROUTE_PLAN_SETTINGS=
 
 .PHONY: g100-place g100-cts g100-grt g100-final g100-gds g100-routed-image g100-clock-report
 
