@@ -141,7 +141,7 @@ ungated ``core_clk`` leaf and keeps its place in its scan chain.
 
 The spare report (``make signoff-spares``) makes this mapping on the routed A0 design and fails where a
 cell has no spare of its type within 300 um of the cells on its nets. The distances are Manhattan, in um,
-from the mean place of those cells, in the A0 layout of run route-t6-5.
+from the mean place of those cells, in the A0 layout of run route-t6-6.
 
 .. list-table::
    :header-rows: 1
@@ -155,252 +155,252 @@ from the mean place of those cells, in the A0 layout of run route-t6-5.
      - lost_q[0]
      - sdfxtp_1
      - ``spare_port_lost_q0``
-     - 4.0
+     - 10.5
    * - port
      - lost_q[1]
      - sdfxtp_1
      - ``spare_port_lost_q1``
-     - 5.6
+     - 2.9
    * - port
      - ``!ls_request`` (the A0 request, cut from its loads)
      - inv_1
      - ``spare_port_request_n``
-     - 10.5
+     - 10.2
    * - port
      - ``!(lost_q == 3 && in_valid)``
      - nand3_1
      - ``spare_port_full_n``
-     - 12.1
+     - 13.6
    * - port
      - ``ls_squash = ls_request && lost_q == 3 && in_valid``
      - nor2_1
      - ``spare_port_squash``
-     - 11.1
+     - 12.0
    * - port
      - ``ls_grant = ls_request && !ls_squash``, drives the loads of ``ls_request``
-     - nor2_1
+     - nor2_4
      - ``spare_port_grant``
-     - 14.8
+     - 14.5
    * - port
      - ``!(in_valid && ls_grant && !rst)``
      - nand3_1
      - ``spare_port_count_n``
-     - 12.3
+     - 10.6
    * - port
      - next ``lost_q[0]``
      - nor2_1
      - ``spare_port_next0``
-     - 10.7
+     - 7.6
    * - port
      - ``!(lost_q[1] ^ lost_q[0])``
      - xnor2_1
      - ``spare_port_same``
-     - 7.4
+     - 4.5
    * - port
      - next ``lost_q[1]``
      - nor2_1
      - ``spare_port_next1``
-     - 3.8
+     - 2.2
    * - squash
      - ``!(squash || ls_squash)``
      - nor2_1
      - ``spare_30_nor2_3``
-     - 98.9
+     - 105.0
    * - squash
      - A1 ``squash``, drives the loads of the A0 net
      - inv_1
      - ``spare_30_inv_4``
-     - 97.5
+     - 103.6
    * - flags
      - ``replay_q[0]``
      - sdfxtp_1
      - ``spare_flags_replay_q0``
-     - 19.4
+     - 16.0
    * - flags
      - ``replay_q[1]``
      - sdfxtp_1
      - ``spare_flags_replay_q1``
-     - 17.2
+     - 32.1
    * - flags
      - ``replay_q[2]``
      - sdfxtp_1
      - ``spare_flags_replay_q2``
-     - 14.4
+     - 19.2
    * - flags
      - ``replay_q[3]``
      - sdfxtp_1
      - ``spare_flags_replay_q3``
-     - 9.7
+     - 21.6
    * - flags
      - ``replay_q[4]``
      - sdfxtp_1
      - ``spare_flags_replay_q4``
-     - 14.9
+     - 11.9
    * - flags
      - ``replay_q[5]``
      - sdfxtp_1
      - ``spare_flags_replay_q5``
-     - 4.3
+     - 26.6
    * - flags
      - ``!(first_push && status_q)``
      - nand2_1
      - ``spare_flags_clear_n``
-     - 7.5
+     - 31.7
    * - flags
      - ``core_rst`` from ``core_rst_q``
      - inv_1
      - ``spare_flags_reset``
-     - 15.9
+     - 32.1
    * - flags
      - ``!msg_thread[0]``
      - inv_1
      - ``spare_flags_thread0_n``
-     - 14.6
+     - 37.2
    * - flags
      - ``!msg_thread[1]``
      - inv_1
      - ``spare_flags_thread1_n``
-     - 16.2
+     - 10.0
    * - flags
      - ``!msg_thread[2]``
      - inv_1
      - ``spare_flags_thread2_n``
-     - 18.1
+     - 5.5
    * - flags
      - ``!(replay_set && msg_thread == 0)``
      - nand4_1
      - ``spare_flags_set0_n``
-     - 16.3
+     - 15.0
    * - flags
      - ``!(replay_set && msg_thread == 1)``
      - nand4_1
      - ``spare_flags_set1_n``
-     - 4.3
+     - 16.0
    * - flags
      - ``!(replay_set && msg_thread == 2)``
      - nand4_1
      - ``spare_flags_set2_n``
-     - 7.9
+     - 18.3
    * - flags
      - ``!(replay_set && msg_thread == 3)``
      - nand4_1
      - ``spare_flags_set3_n``
-     - 5.1
+     - 22.9
    * - flags
      - ``!(replay_set && msg_thread == 4)``
      - nand4_1
      - ``spare_flags_set4_n``
-     - 2.0
+     - 20.6
    * - flags
      - ``!(replay_set && msg_thread == 5)``
      - nand4_1
      - ``spare_flags_set5_n``
-     - 3.6
+     - 28.0
    * - flags
      - ``!(replay_q[0] && !clear)``
      - nand2_1
      - ``spare_flags_hold0_n``
-     - 8.6
+     - 30.3
    * - flags
      - ``!(replay_q[1] && !clear)``
      - nand2_1
      - ``spare_flags_hold1_n``
-     - 5.7
+     - 33.5
    * - flags
      - ``!(replay_q[2] && !clear)``
      - nand2_1
      - ``spare_flags_hold2_n``
-     - 8.9
+     - 35.8
    * - flags
      - ``!(replay_q[3] && !clear)``
      - nand2_1
      - ``spare_flags_hold3_n``
-     - 16.4
+     - 33.1
    * - flags
      - ``!(replay_q[4] && !clear)``
      - nand2_1
      - ``spare_flags_hold4_n``
-     - 17.7
+     - 34.5
    * - flags
      - ``!(replay_q[5] && !clear)``
      - nand2_1
      - ``spare_flags_hold5_n``
-     - 14.8
+     - 11.4
    * - flags
      - next ``replay_q[0]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next0``
-     - 13.2
+     - 13.0
    * - flags
      - next ``replay_q[1]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next1``
-     - 15.0
+     - 17.1
    * - flags
      - next ``replay_q[2]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next2``
-     - 13.2
+     - 18.9
    * - flags
      - next ``replay_q[3]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next3``
-     - 10.9
+     - 30.4
    * - flags
      - next ``replay_q[4]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next4``
-     - 9.0
+     - 20.8
    * - flags
      - next ``replay_q[5]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next5``
-     - 7.2
+     - 24.9
    * - flags
      - status entry: ``first_push && status_q && !data_push && !null_push``
      - nor3_1
      - ``spare_flags_status``
-     - 5.3
+     - 26.8
    * - flags
      - entry bit 16 or ``replay_q[0]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag0``
-     - 7.3
+     - 29.3
    * - flags
      - entry bit 17 or ``replay_q[1]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag1``
-     - 7.8
+     - 33.9
    * - flags
      - entry bit 18 or ``replay_q[2]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag2``
-     - 16.9
+     - 42.6
    * - flags
      - entry bit 19 or ``replay_q[3]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag3``
-     - 23.7
+     - 15.0
    * - flags
      - entry bit 20 or ``replay_q[4]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag4``
-     - 17.3
+     - 24.2
    * - flags
      - entry bit 21 or ``replay_q[5]`` in the status entry
-     - a21o_1
+     - a21o_2
      - ``spare_flags_flag5``
-     - 13.6
+     - 23.3
    * - flags
      - entry bit 56 or the status entry (revision 1)
-     - a21o_1
+     - a21o_2
      - ``spare_flags_revision``
-     - 10.4
+     - 26.5
    * - flags
      - high input of the revision gate
      - conb_1/HI
      - ``spare_flags_tie``
-     - 4.8
+     - 44.9
 
 The squash term has no group of its own and takes a NOR2 and an inverter from the nearest band group.
 After the mapping, the two A1 groups keep an inverter, a NAND2 and a NOR2 each, and the 95 other groups
@@ -480,13 +480,22 @@ travel. The port group's reserve NOR2 repeats ``ls_squash``, so that the cell th
 port-0 path drives nothing else. Its reserve inverter carries that copy towards the squash term and the
 flag decoders, and the port group's reserve NAND2 and the flags group's reserve NOR2, each with both
 inputs on one net, turn it back near its loads. The flags group's reserve inverter and NAND2 buffer the
-status select for the seven entry-bit gates. In run eco-a1-1 the stage used 55 spares, cut 9 nets and
-routed 89 again in about 10 s, with no routing or antenna violation.
+status select for the seven entry-bit gates. In run eco-a1-2 the stage used 55 spares, cut 9 nets and
+routed 88 again, with no routing or antenna violation.
+
+A0's layout is prepared for the change in three ways. The driver of every hook net has drive strength 4
+and is kept from optimization (flow/spares.tcl), because a hook net gets no buffer and the spares on it
+can stand over 100 um from its driver. The spares that take over a cut net's loads are larger than the
+rest: the grant is a NOR2 of strength 4, which drives ls_request's buffer tree, and the seven entry-bit
+gates are A21O cells of strength 2, which drive eight FIFO entries each. A0's repair holds the paths
+through ``dmem_in_valid`` 3.3 ns short of the core period (``A1_PORT0_MARGIN`` in the repair
+constraints), because the change puts the arbitration gates and ls_request's buffer tree, about 2.9 ns,
+into them. A1's own report times those paths against the period.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (run eco-a1-1)
+   * - Check (run eco-a1-2)
      - Result
    * - equivalence of the routed A1 netlist with the patched RTL (``make a1-equiv``)
      - equivalent, with ``scan_en`` held low and ``scan_out`` taken off both
@@ -499,15 +508,10 @@ routed 89 again in about 10 s, with no routing or antenna violation.
    * - four-state reset check on the A1 netlist (``make a1-xcheck``)
      - no control output unknown after reset
    * - worst slack in the flow's final report, slow corner, repair constraints
-     - setup +0.26 ns (A0 +1.54 ns), hold +0.11 ns (A0 +0.11 ns)
+     - setup +1.46 ns (A0 +2.03 ns with the port-0 margin), hold +0.10 ns (A0 +0.10 ns)
 
 The first version of the stage hung the new loads on the roots of ``core_rst_q`` and ``ls_squash``, and
 the port-0 path missed setup by 5.97 ns on slews of over 3 ns. Taking the nearest copy of each read net
 and the repeated ``ls_squash`` brought it to +0.38 ns, but sign-off then found the repeated ``ls_squash``
 and the status select over the 1.0 ns slew limit (up to 1.41 ns) and the repeating NOR2 over its load
 limit. The reserve gates as repeaters cleared both, at +0.26 ns.
-
-Not built yet
-=============
-
-- the sign-off of A1 (``signoff/maizuru_dsp_a1.toml``) and its record, which the release run makes
