@@ -104,3 +104,18 @@ g100-signoff-8,3b3cf4d,6,make release on a clean checkout (grade; PASS: 30 passe
 compact-signoff-8,3b3cf4d,6,make release on a clean checkout (compact derivative with the strap halo; PASS: 30 passed; 64.230 mW),1.837,0,0.093,,0,332599,runs/release_1_6.rst
 five-macro-signoff-5,3b3cf4d,6,make release on a clean checkout (five-macro derivative; PASS: 30 passed; 60.853 mW),2.049,0,0.115,,0,327859,runs/release_1_6.rst
 handoff-7,3b3cf4d,6,make handoff on the release clone (all five levels),,,,,,,runs/release_1_6.rst
+ports-bench-1,4ffb9d2,6,port scenarios: 40 of 96 runs fail on release 1.6's RTL and 96 of 96 pass on the mended RTL,,,,,,,runs/port_faults.rst
+g100-layout-4,78ab1a4,6,grade with the new pins and parser to GDS,,,,,0,,runs/port_faults.rst
+g100-signoff-9,78ab1a4,6,recording run on g100-layout-4 (SIGNOFF PASS: 29 passed; 100.796 mW),0.659,0,0.112,,0,345436,runs/port_faults.rst
+compact-halo-layout-2,78ab1a4,6,compact derivative with the new parser to GDS,,,,,0,,runs/port_faults.rst
+compact-signoff-9,78ab1a4,6,recording run on compact-halo-layout-2 (SIGNOFF PASS: 29 passed; 65.033 mW),1.770,0,0.094,,0,329806,runs/port_faults.rst
+five-macro-layout-5,78ab1a4,6,five-macro derivative with the read's bound and the new parser to GDS,,,,,0,,runs/port_faults.rst
+five-macro-signoff-6,78ab1a4,6,recording run on five-macro-layout-5 (SIGNOFF PASS: 29 passed; 61.400 mW),2.052,0,0.115,,0,328733,runs/port_faults.rst
+a1-trial-1,78ab1a4,6,A1 on A0 with the new pins and parser (sign-off FAIL: setup and slew on dmem_in_valid and the grant),-0.272,-3.995,,,0,,runs/port_faults.rst
+a1-trial-2,e47b3e7,6,A1 with A0's hook drivers at strength 4 and a nor2_4 grant (sign-off FAIL: entry-bit slew 1.118 ns),,,,,0,,runs/port_faults.rst
+a1-trial-3,e47b3e7,6,A1 with a21o_2 entry-bit gates (flow's report -1.12 ns; A0 +1.77 ns on the path; not signed off),-1.12,,0.12,,0,,runs/port_faults.rst
+a1-trial-4,e47b3e7,6,A1 on A0 with the 3.3 ns port-0 margin (stage stopped on a reserve cell taken by the squash part),,,,,,,runs/port_faults.rst
+route-t6-6,815cec3,6,A0 with the new pins and parser and the A1 preparation to GDS (flow's report with the margin),2.03,0,0.10,,0,339830,runs/port_faults.rst
+eco-a1-2,815cec3,6,A1 metal change on route-t6-6 and final report without A0's margin,1.46,0,0.10,,0,,runs/port_faults.rst
+signoff-14,815cec3,6,recording run on route-t6-6 (A0; SIGNOFF PASS: 29 passed; 85.207 mW),2.334,0,0.100,,0,339830,runs/port_faults.rst
+signoff-a1-10,815cec3,6,recording run on eco-a1-2 (A1; SIGNOFF PASS: 30 passed; 85.237 mW),1.581,0,0.100,,0,339830,runs/port_faults.rst
