@@ -16,43 +16,42 @@ The block is implemented flat at five levels:
 | `maizuru_dsp_a1` | revision A1, a fairness rule on data-memory port 0 and per-thread replay flags, as a metal-only change built from A0's spare cells | runs/maizuru_dsp_a1_routed.png |
 | `maizuru_dsp_100mhz` | A1's function synthesized and laid out again for a 10.0 ns core clock at A0's outline, macros and pins | runs/maizuru_dsp_100mhz_routed.png |
 | `maizuru_dsp_compact` | A1's function with clock gates on its macro ports and FIFO entries, synthesized and laid out again at 12.0 ns in a 1.5:1 outline at 60% utilization, with a die about 25% smaller than A0's and 24% less workload power | runs/maizuru_dsp_compact_routed.png |
-| `maizuru_dsp_five_macro` | the compact derivative's function with the data memory in two 512x32 banks, laid out again at 60% utilization, with a die 13% smaller than the compact derivative's and 60.9 mW of workload power | runs/maizuru_dsp_five_macro_routed.png |
+| `maizuru_dsp_five_macro` | the compact derivative's function with the data memory in two 512x32 banks, laid out again at 60% utilization, with a die 13% smaller than the compact derivative's and 61.4 mW of workload power | runs/maizuru_dsp_five_macro_routed.png |
 
 ![Routed layout](runs/maizuru_dsp_routed.png)
 
 ## Targets and results
 
-A0's figures come from run signoff-5 (the layout of route-t6-5, scripts of commit c0521bd), A1's from
-signoff-a1-1 (the change of eco-a1-1 on that layout, commit 9e979e1), the grade's from g100-signoff-2
-(layout g100-layout-3, commit ee7ae8d; coverage and mutants from g100-signoff-4 on commit 482ebfe) and the
-compact derivative's from compact-signoff-7 (layout compact-halo-layout-1, the power patch with the grid's
-straps kept clear of the macros' top edges, commit d194775) and the five-macro derivative's from
-five-macro-signoff-4 (layout five-macro-layout-4, commit d194775), unless another run is named. For A0,
-A1 and the grade every release run since has given the same figures to the last digit, release 1.6
-included, and release 1.6 gave both derivatives' recording figures to the last digit. The run table is
-runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR drop) are
-estimates.
+A0's figures come from run signoff-14 (the layout of route-t6-6, scripts of commit 815cec3), A1's from
+signoff-a1-10 (the change of eco-a1-2 on that layout), the grade's from g100-signoff-9 (layout
+g100-layout-4, commit 78ab1a4), the compact derivative's from compact-signoff-9 (layout
+compact-halo-layout-2, commit 78ab1a4) and the five-macro derivative's from five-macro-signoff-6 (layout
+five-macro-layout-5, commit 78ab1a4), unless another run is named (runs/port_faults.rst). These are the
+first layouts with the mended parser, the five-macro read's bound and the south pin row at 15.18 um. The
+run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
+drop) are estimates.
 
 | Target | Specification | A0 | A1 | 100 MHz grade | Compact derivative | Five-macro derivative | Run |
 |---|---|---|---|---|---|---|---|
-| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV (derivatives: at least +0.6 ns in func) | +2.131 ns (func), +3.470 ns (shift) | +0.547 ns (func), +3.470 ns (shift) | +0.494 ns at 10.0 ns (func), +2.896 ns (shift) | +1.837 ns (func), +4.583 ns (shift) | +2.049 ns (func), +4.836 ns (shift) | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
-| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty, repaired in both modes | +0.073 ns (func), +0.073 ns (shift) | +0.073 ns, +0.073 ns | +0.102 ns, +0.102 ns | +0.093 ns, +0.093 ns | +0.115 ns, +0.115 ns | as above |
+| core_clk setup at ss, 1.60 V, 100 C | 12.0 ns, 0.36 ns uncertainty, 5% OCV (derivatives: at least +0.6 ns in func) | +2.334 ns (func), +4.750 ns (shift) | +1.581 ns (func), +4.752 ns (shift) | +0.659 ns at 10.0 ns (func), +4.535 ns (shift) | +1.770 ns (func), +2.623 ns (shift) | +2.052 ns (func), +4.774 ns (shift) | signoff-14, signoff-a1-10, g100-signoff-9, compact-signoff-9, five-macro-signoff-6 |
+| hold at ff, 1.95 V, -40 C | 0.05 ns uncertainty, repaired in both modes | +0.100 ns (func), +0.100 ns (shift) | +0.100 ns, +0.100 ns | +0.121 ns, +0.112 ns | +0.098 ns, +0.094 ns | +0.115 ns, +0.115 ns | as above |
 | fab_clk and crossings | 20.0 ns, asynchronous, 0.6 ns uncertainty | met; 7 of 7 crossing items | met; 7 of 7 | met; 7 of 7 | met; 7 of 7 | met; 7 of 7 | as above |
-| port budgets | stream 8.0 ns in and out, events and resets 5.4 ns | met | met | met; events and core_rst_n use at most 2.5 of their 4.24 ns | met | met | as above |
-| utilization at start | 45% (derivatives 60%) | 45.01% | same cells | 45.06% | 59.68% with the outline of 59.95% kept (compact-power-layout-5, same netlist) | 59.99% | place-t6-5, g100-layout-3, compact-power-layout-5, five-macro-layout-4 |
-| outline | 1.25:1, long side south, die at most 4,330,000 um2 (compact 1.5:1, at most 3,270,000 um2; five-macro at most 2,850,000 um2) | die 2323.46 x 1863.20 um, 4,329,070.7 um2 | unchanged (frozen) | A0's outline, macros and pins | die 2205.24 x 1479.68 um, 3,263,049.5 um2; core 1.499:1 | die 2205.24 x 1286.56 um, 2,837,173.6 um2 against at most 2,850,000; core 1.7275:1 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
-| layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | as above |
-| static IR drop | at most 3% per rail | 0.343% (6.17 mV), estimate | 0.343%, estimate | 0.407% (7.33 mV), estimate | 0.240% (4.33 mV), estimate | 0.256% (4.62 mV), estimate | as above |
-| scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; passes | 1,453, 1,453, 1,453, 1,452; passes | 1,441, 1,440, 1,440, 1,440; passes | 1,438, 1,437, 1,437, 1,437; passes | signoff-5, eco-a1-1, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
-| spares | at most 200 um apart, about 2% of cell area | 97 groups, 194.6 um, 2.06%, every A1 cell mapped within 99 um | 55 spares and one tie-high output used, 594 cells left | 95 groups, 195.2 um, 1.93% | 63 larger groups, 183.5 um, 2.06% | 58 groups, 183.5 um, 1.94% | route-t6-5, eco-a1-1, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
-| revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty; frozen placement, base layers, trees, pins and outline | A1's function synthesized; routed netlist equivalent to the patched RTL | A1's function with the power patch; routed netlist equivalent to that RTL | the compact derivative's function with the banked data memory; routed netlist equivalent to that RTL | eco-a1-1, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
-| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | 2.0; 1.0 at the port's own rate | 2.0; 1.0 | 2.0; 1.0 | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
-| size (cells of the synthesized netlist without the seven SRAM macros, as the sign-off command counts them; the synthesis script's own count adds the macros) | planned 26,150 cells, ceiling 52,300 | 25,939 (25,946) | 26,065 from A1's own synthesis (26,072); layout as A0 with spares | 26,437 for 10.0 ns (26,444) | 24,768 (24,775), the FIFO entries without their hold multiplexers | 24,880 (24,885) | as above |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | the same | the same | the same | as above |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 93.3%, 100% of control | the same | the same at 10.0 ns | the same | 100% lines, 99.66% branches; 93.3%, 100% of control | signoff-5, signoff-a1-1, g100-signoff-4, compact-signoff-7, five-macro-signoff-4 |
-| clock insertion at ss | the grade's aim: below A0's 3.4 ns | 3.123 ns mean at the registers, 0.220 ns spread | as A0 | 3.486 ns, 0.238 ns spread; aim missed | 3.084 ns, 0.195 ns spread | 2.871 ns, 0.178 ns spread | clock report of signoff-8, g100-layout-3, compact-halo-layout-1, five-macro-layout-4 |
-| clock skew | registers at ports within 2% of the period or 300 ps | 0.229 ns port skew, 0.288 ns clock skew | the same | 0.235 ns, 0.352 ns | 0.180 ns, 0.262 ns | 0.220 ns, 0.267 ns | signoff-5, signoff-a1-1, g100-signoff-2, compact-signoff-7, five-macro-signoff-4 |
-| power at tt, workload | compact at most 68.0 mW, five-macro at most 63.0 mW | 85.2 mW, 56.5 mW of it in the SRAMs, estimate | 85.2 mW, estimate | 100.7 mW, estimate (macros at 7.2 and 3.6 mW) | 64.2 mW, estimate (84.7 mW before the power patch) | 60.9 mW against at most 63.0 mW, estimate | as above |
+| port budgets | stream 8.0 ns in and out, events and resets 5.4 ns | met | met | met | met | met | as above |
+| utilization at start | 45% (derivatives 60%) | 45.01% | same cells | 45.08% | 59.67% with the outline of 59.95% kept | 59.99% | route-t6-6, g100-layout-4, compact-halo-layout-2, five-macro-layout-5 |
+| outline | 1.25:1, long side south, die at most 4,330,000 um2 (compact 1.5:1, at most 3,270,000 um2; five-macro at most 2,850,000 um2) | die 2323.46 x 1863.20 um, 4,329,070.7 um2 | unchanged (frozen) | A0's outline, macros and pins | die 2205.24 x 1479.68 um, 3,263,049.5 um2; core 1.499:1 | die 2205.24 x 1286.56 um, 2,837,173.6 um2 against at most 2,850,000; core 1.7275:1 | as for setup |
+| pins | both stream ports on the south edge in the hub's order from the south-west corner | 150 south pins at 15.18 um over 2,261.82 um of the core's 2,303.22 um; 19 west pins at 13.6 um | A0's pins | A0's pins | 14.26 um over 2,124.74 um | 5.06 um from x = 12 um over 753.94 um | placed check of route-t6-6, g100-layout-4, compact-halo-layout-2, five-macro-layout-5 |
+| layers | signals met1-met4, grid met4-met5 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | no net above met4 | as for setup |
+| static IR drop | at most 3% per rail | 0.344% (6.19 mV), estimate | 0.344%, estimate | 0.408% (7.34 mV), estimate | 0.268% (4.82 mV), estimate | 0.262% (4.72 mV), estimate | as for setup |
+| scan | four balanced chains | 1,453, 1,453, 1,453, 1,452 flops; shift simulation passes | same chains; passes | 1,453, 1,453, 1,453, 1,452; passes | 1,441, 1,440, 1,440, 1,440; passes | 1,438, 1,438, 1,438, 1,437; passes | route-t6-6, eco-a1-2, g100-layout-4, compact-halo-layout-2, five-macro-layout-5 |
+| spares | at most 200 um apart, about 2% of cell area | 97 groups, 196.1 um, 2.07%, every A1 cell mapped within 105 um | 55 spares and one tie-high output used | 95 groups, 194.5 um, 1.91% | 63 larger groups, 183.6 um, 2.08% | 58 groups, 182.2 um, 1.94% | as for scan |
+| revision A1 | metal only from spares, equal to the patched RTL | | equivalent; XOR through li1 empty; frozen placement, base layers, trees, pins and outline | A1's function synthesized; routed netlist equivalent to the patched RTL | A1's function with the power patch; routed netlist equivalent to that RTL | the compact derivative's function with the banked data memory; routed netlist equivalent to that RTL | eco-a1-2, signoff-a1-10, g100-signoff-9, compact-signoff-9, five-macro-signoff-6 |
+| throughput | one packet and two MACs a cycle; one inbound word a cycle | 2.0 MACs a cycle; 1.0 word a cycle | 2.0; 1.0 | 2.0; 1.0 at the port's own rate | 2.0; 1.0 | 2.0; 1.0 | as for setup |
+| size (cells of the synthesized netlist without the SRAM macros, as the sign-off command counts them; the synthesis script's own count adds the macros) | planned 26,150 cells, ceiling 52,300 | 25,935 (25,942) | 26,064 from A1's own synthesis (26,071); layout as A0 with spares | 26,518 for 10.0 ns (26,525) | 24,803 (24,810), the FIFO entries without their hold multiplexers | 25,123 (25,128) | as for setup |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | the same | the same | the same | as for setup |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 93.3%, 100% of control | the same | 100%, 100%; 93.3%, 95% of control | 100%, 100%; 93.3%, 95% of control | 100% lines, 99.66% branches; 93.3%, 95% of control | as for setup; with the port scenario bench every level catches 100% of control (runs/port_faults.rst) |
+| clock insertion at ss | the grade's aim: below A0's 3.4 ns | 3.128 ns mean at the registers, 0.125 ns spread | as A0 | 3.632 ns, 0.207 ns spread; aim missed | 3.403 ns, 0.178 ns spread | 3.182 ns, 0.226 ns spread | clock report of signoff-14, g100-signoff-9, compact-signoff-9, five-macro-signoff-6 |
+| clock skew | registers at ports within 2% of the period or 300 ps | 0.155 ns port skew, 0.191 ns clock skew | 0.154 ns, 0.192 ns | 0.200 ns, 0.293 ns | 0.172 ns, 0.296 ns | 0.196 ns, 0.272 ns | as for setup |
+| power at tt, workload | compact at most 68.0 mW, five-macro at most 63.0 mW | 85.2 mW, 56.5 mW of it in the SRAMs, estimate | 85.2 mW, estimate | 100.8 mW, estimate | 65.0 mW, estimate | 61.4 mW against at most 63.0 mW, estimate | as for setup |
 
 Size. The customer's text estimated about 37,000 cells. The first synthesis gave 26,152 at six threads,
 the largest accepted count, because the plan's unit estimates assumed a larger register file, stream
@@ -61,42 +60,47 @@ cells, and the locked cells limit of 52,300 is twice that. No logic was added or
 
 ## Status
 
-Release 1.6 (commit 3b3cf4d) signs off all five levels: `make release` on a clean checkout gave SIGNOFF
-PASS at each of them under the release bars with every own step passing, and `make handoff` built and
-checked the views of all five (runs/release_1_6.rst). The five-macro derivative `maizuru_dsp_five_macro` is
-signed off with 60.853 mW of workload power against at most 63.0 mW, setup +2.049 ns against at least
-+0.6 ns and a die of 2,837,173.6 um2 against at most 2,850,000 um2 (five-macro-signoff-4 and the release's
-five-macro-signoff-5; runs/five_macro.rst, doc/plan.rst, "Five-macro derivative"). The compact derivative
-was laid out again with the grid's straps kept clear of the macros' top edges, which removed the cause of
-the router faults at its instruction macros' pins, and signed off again with its goals (compact-signoff-7
-and compact-signoff-8, 64.230 mW, setup +1.837 ns; runs/router_faults.rst).
+Three faults at the ports and in the pin file are mended, and every level is laid out again and signed
+off (runs/port_faults.rst). A five-macro read of a word that every thread keeps storing part of now
+waits at most two cycles, after which the partial store is squashed and replayed, so the commands behind
+the reply run. At every level a read or status header waits in the inbound FIFO while a null beat is
+owed, so a second core reset no longer loses that command. A0's south pin row stands at 15.18 um inside
+the core, and the placed check judges both pin rows. The five recording runs signoff-14, signoff-a1-10,
+g100-signoff-9, compact-signoff-9 and five-macro-signoff-6 give SIGNOFF PASS with the derivatives' goals
+(65.033 mW and 61.400 mW of workload power, setup +1.770 ns and +2.052 ns). The new A0 layout needed three
+measures for the A1 metal change to meet its limits again: hook drivers of drive strength 4, larger
+spares where A1 takes over a cut net, and a 3.3 ns repair margin on the port-0 path; A1 now has +1.581 ns
+of setup slack (eco/a1/README.rst). The last release run is release 1.6 (commit 3b3cf4d), which predates
+these mends.
 
 Closed:
 
-- A0, A1 and the 100 MHz grade: signed off in release 1.6 with every own check passing and their hand-off
-  views checked. Their scripts changed only where a setting of the derivatives selects the change, and
-  their synthesized and routed netlists and final DEF files are equal byte for byte to release 1.5's.
-- The compact derivative: signed off at 12.0 ns with its die-area, power and setup goals
-  (compact-signoff-7), with equivalence, scan shift, the four-state check, the spare report and the clock
-  report passing on its new layout.
-- The five-macro derivative: signed off with every goal, its routed netlist proved equal to its patched
-  RTL, scan shift, the four-state check, the spare report, the placed check with its two bad cases, the
-  clock report, the strap check and the power breakdown passing (five-macro-layout-4).
-- The banked data memory's read wait (design review FM-01): a unit test against a stricter 512x32 model
-  passes on the patch and fails on a copy without the wait, copies with a bank port gated by its select
-  alone, a copy with wmask0 tied to all lanes, a copy that selects bank 1's read port for every read, a
-  copy whose port 0 arbitration squashes a store after two losses and a copy that waits on a partial store
-  to any word (in CI).
-- The router faults at the instruction macros' top-edge pins: dead met4 strap stubs 0.6 um above the
-  pins; trial vD routes clean with the fix, and the strap check runs on both derivatives in CI.
-- The PR-01 hazard of the macro ports' gates, the testbench at every clock ratio and at four and five
-  threads, and the bad cases of the project's own checks (in CI).
+- The five-macro read's bound: the port scenario bench's `read_wait` run fails on release 1.6's RTL and
+  passes on the mended RTL, and the banked memory's unit test checks the bound edge by edge in eight
+  phases a bank, with the copy without the bound among its eight bad cases (in CI).
+- The read or status command lost at a second core reset: the bench's `second_reset` run fails at every
+  level on release 1.6's RTL and passes on the mended RTL, and `owed_commands` fails on a parser that
+  holds every header behind the null beat (in CI).
+- The south pin row: the placed check's `south_pin_row` and `west_pin_row` fail on release 1.6's pins
+  (the south row over the die edge, and a west pin one track low) and pass at every level (in CI).
+- All five levels: signed off in their recording runs with equivalence, scan shift, the four-state check,
+  the spare report, the clock report, the A1 XOR and the power breakdowns passing.
+- The router faults at the instruction macros' top-edge pins, the PR-01 hazard of the macro ports' gates,
+  the testbench at every clock ratio and at four and five threads, and the bad cases of the project's own
+  checks (in CI).
 
 Open:
 
+- No release run has been made of these commits yet, and the hand-off views of the new layouts have not
+  been built.
+- The A1 port-0 margin of 3.3 ns rests on one trial's cost of 2.89 ns; only A1's sign-off checks that
+  it holds.
 - The locked testbench never takes the five-macro derivative's forwarding branch, because its same-word
-  reads meet byte stores, which now wait (99.66% of branches; the unit test covers it).
-- The grade's core_clk tree reaches the registers at 3.486 ns on average at the slow corner, 0.09 ns over
+  reads meet byte stores, which wait (99.66% of branches; the unit test covers it).
+- The locked testbench lets the inverted `reply_command` mutant of the parser survive, so a release run,
+  where only the design's own bench counts, catches 19 of 20 control mutants; the port scenario bench
+  catches it as an extra bench outside releases.
+- The grade's core_clk tree reaches the registers at 3.632 ns on average at the slow corner, 0.23 ns over
   the aim of staying below A0's 3.4 ns (runs/speed_grade.rst, tb/pending under g100-clock-insertion).
 - The SRAM timing, power and IR figures stay estimates, because the macros have typical views only.
 - THREADS = 4 runs skip three set-ups that need a fifth thread or an idle slot (tb/README.rst).
@@ -109,6 +113,8 @@ Open:
   design that delays every command by exactly one cycle passes it. At a core period of 10.0 ns the
   outbound run's three core phases repeat one phase, and the fabric resets' ten offsets meet one core
   phase (tb/README.rst, "Clock ratios" and known misses).
+- The port scenario bench bounds the five-macro read at 64 core cycles, far looser than the two-cycle
+  rule, which only the unit test checks exactly (tests/ports/README.rst).
 
 ## Releases
 
@@ -133,8 +139,8 @@ runs/five_macro.rst, runs/five_macro_bank_trace.rst and eco/five_macro/README.rs
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the testbench, coverage
 and mutants through the sign-off command, the grade's testbench at 10.0 ns, the control run at nineteen
 core periods with the bad cases of its offset check, the testbench at four and five threads with its bad
-cases, synthesis and placement of A0, equivalence of its synthesized and placed netlists with the RTL, its
-early sign-off, the placed-design check with the spare report and its A1 mapping, the project's own
+cases, the port scenarios on every level's RTL with their three faulty copies, synthesis and placement of A0, equivalence of its synthesized and placed netlists with the RTL, its
+early sign-off, the placed-design check with its pin rows, the spare report and its A1 mapping, the project's own
 checks on their bad inputs with the power breakdown's, and the compact derivative with its power patch
 through placement with its placed-design check and that check's bad cases, its spare report, its early
 sign-off, the equivalence of its placed netlist with the patched RTL, the test of its macro ports'
@@ -142,7 +148,7 @@ clock gates against stricter SRAM models with that test's five bad cases and the
 vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
 and that check's bad cases, its spare report, the port band and row crossing counts' bad cases, the strap
 check, its early sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data
-memory's unit test with its seven bad cases. On a clean clone of commit 3b2bf70, with an empty home
+memory's unit test with its eight bad cases. On a clean clone of commit 3b2bf70, with an empty home
 folder and a release run on the same machine, `bash .ci/run` passed its 11 steps in 16.5 minutes.
 
 | Target | What it does |
@@ -150,7 +156,7 @@ folder and a release run on the same machine, `bash .ci/run` passed its 11 steps
 | `make synth` | synthesis at THREADS = 6 into build/synth |
 | `make pnr` | floorplan through detailed placement, placed DEF and the placed-design check |
 | `make pnr-gds` | clock trees, repair, routing, antennas, fill and GDS |
-| `make signoff` | every level: A0 from synthesis to GDS, the sign-off command and the project's own checks, then the A1 change on A0's routed database, its sign-off, equivalence, XOR, scan shift and four-state check, then the 100 MHz grade and both derivatives, each from its own synthesis to GDS with its sign-off and own checks |
+| `make signoff` | the port scenarios, then every level: A0 from synthesis to GDS, the sign-off command and the project's own checks, then the A1 change on A0's routed database, its sign-off, equivalence, XOR, scan shift and four-state check, then the 100 MHz grade and both derivatives, each from its own synthesis to GDS with its sign-off and own checks |
 | `make release` | `make signoff` with the release bars of the sign-off command |
 | `make handoff` | the hand-off views of every level in build/handoff/a0, a1, 100mhz, compact and five_macro |
 | `make g100-bench` | the grade's testbench at 10.0 ns on the patched RTL |
@@ -170,6 +176,7 @@ folder and a release run on the same machine, `bash .ci/run` passed its 11 steps
 | `make compact-row-crossings` | the nets across each macro row against its gaps' tracks, on the placed derivative and on A0 |
 | `make compact-path-classes-placed` | the worst setup path of each class on the placed derivative |
 | `make bench-threads` | the testbench at THREADS = 4 and 5 |
+| `make ports-bench`, `ports-bench-cases` | the port scenarios (a read against partial stores in every slot, reads and status reads across a second core reset) on every level's RTL, and the faulty copies that must fail them |
 | `make offset-sweep` | the control run on the patched RTL at core periods from 8.0 to 14.0 ns, with its table in build/offsets/sweep.rst |
 | `make offset-cases` | the bad cases of the control run's offset check |
 | `make a1-gds` | the A1 change on A0's routed database, to GDS |
