@@ -12,11 +12,11 @@ Placement and pins
 
 The block is a rectangle of 2323.46 by 1863.20 um, long side south, with its core 10.12 um in from the
 east and west edges and 10.88 um in from the north and south edges. The stream ports sit on the south
-edge on met2, in the hub's order from the south-west corner, at a 15.18 um pitch (33 met2 tracks)
-centred on the core, so the fabric hub abuts the south side. The row spans 2261.82 um, from x = 30.59 um
-to x = 2292.41 um, inside the core's x range. Clocks, resets, scan and the thread events sit on the west
-edge on met3 at a 13.6 um pitch (20 met3 tracks), centred on the core. The north and east edges have no pins. Signals inside the block
-use met1 to met4, and met5 carries only the block's power straps.
+edge on met2, in the hub's order from the south-west corner, at a 15.18 um pitch (33 met2 tracks) centred
+on the core, so the fabric hub abuts the south side. The row spans 2261.82 um, from x = 30.59 um to x =
+2292.41 um, inside the core's x range. Clocks, resets, scan and the thread events sit on the west edge on
+met3 at a 13.6 um pitch (20 met3 tracks), centred on the core. The north and east edges have no pins.
+Signals inside the block use met1 to met4, and met5 carries only the block's power straps.
 
 Power
 =====
@@ -61,24 +61,24 @@ so every port delay is one number with its clock and every exception names its c
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.021
-     - 3.111
+     - 3.051
+     - 3.233
    * - tt_025C_1v80
-     - 1.640
-     - 1.720
+     - 1.679
+     - 1.769
    * - ff_n40C_1v95
-     - 1.092
-     - 1.155
+     - 1.124
+     - 1.180
 
-The figures are A0's. A1's differ by at most 0.5 ps.
+The figures are A0's (run handoff-8). A1's differ by at most 2.2 ps.
 
 The timing models are written from the routed block with its clock trees, so the chip times the ports
 against the block's own insertion delay. Their setup and hold arcs already hold the block's 5% derate,
 and their clock-to-output arcs hold nominal delays, so the chip must apply its own cell derate to the
-block's instance as to any cell. With the same derate, every port slack through the model came within
-3.2 ps on the optimistic side and 45 ps on the pessimistic side of the flat block with its parasitics
-(runs/handoff_views.rst). The netlist without supplies keeps the antenna diodes, whose pins the SPEF
-names.
+block's instance as to any cell. With the same derate, every port slack through A0's and A1's models came
+within 8.2 ps on the optimistic side and 28.4 ps on the pessimistic side of the flat block with its
+parasitics (run handoff-8; runs/handoff_views.rst). The netlist without supplies keeps the antenna
+diodes, whose pins the SPEF names.
 
 Test
 ====
@@ -127,9 +127,9 @@ no view of A0 or A1 may be mixed with it.
 hub must offer a beat in every fabric cycle for the block to ingest one word a cycle. The event outputs
 and ``core_rst_n`` keep their 5.4 ns outside, which leaves them 4.24 ns inside. The ``core_clk`` tree is
 built of clock buffers alone from a root beside the pin. Its insertion delay, matched by ``fab_clk``'s,
-is larger than A0's, so the chip balances the two pins at about 3.4 ns at the slow corner, against about
-3.0 ns for A0. The macro power in the sign-off is 7.2 mW per 512x32 and 3.6 mW per 1024x8 macro, scaled with the clock.
-The spares are the ordinary mix, with none reserved for a known change.
+is larger than A0's, so the chip balances the two pins at about 3.5 ns at the slow corner, against about
+3.1 ns for A0. The macro power in the sign-off is 7.2 mW per 512x32 and 3.6 mW per 1024x8 macro, scaled
+with the clock. The spares are the ordinary mix, with none reserved for a known change.
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +138,17 @@ The spares are the ordinary mix, with none reserved for a known change.
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.390
-     - 3.402
+     - 3.532
+     - 3.517
    * - tt_025C_1v80
-     - 1.861
-     - 1.883
+     - 1.929
+     - 1.939
    * - ff_n40C_1v95
-     - 1.231
-     - 1.258
+     - 1.275
+     - 1.291
 
-Every port slack through the grade's timing models came within 9.3 ps of the flat block's, and never on
-the optimistic side (run handoff-3).
+Every port slack through the grade's timing models came within 38.1 ps of the flat block's, at most
+2.7 ps of it on the optimistic side (run handoff-8).
 
 The compact derivative
 ======================
@@ -163,7 +163,7 @@ and no view of another level may be mixed with them.
 The derivative gates the clocks of its fourteen macro ports and sixteen FIFO entries. A gate opens in a
 cycle that uses its port or entry and, for a macro port, in the cycle after it. ``scan_en`` holds every
 gate open, so scan shifts through all four chains as in A0. The function at the ports is revision A1's,
-cycle for cycle. The workload power at the typical corner is 64.2 mW, an estimate because the SRAMs have
+cycle for cycle. The workload power at the typical corner is 65.0 mW, an estimate because the SRAMs have
 typical views only, against 85.2 mW for A0.
 
 .. list-table::
@@ -173,19 +173,21 @@ typical views only, against 85.2 mW for A0.
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 2.926
-     - 3.151
+     - 3.175
+     - 3.379
    * - tt_025C_1v80
-     - 1.598
-     - 1.726
+     - 1.730
+     - 1.815
    * - ff_n40C_1v95
-     - 1.050
-     - 1.142
+     - 1.133
+     - 1.187
 
-The arrivals are those of the registers that the hand-off constraints take as reference, on the layout
-with the grid's straps kept clear of the macros' top edges (run handoff-7). Every port slack through the
-derivative's timing models came within 9.3 ps of the flat block's, at most 2.5 ps of it on the optimistic
-side.
+The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-8).
+At the slow corner the model gives the hold slack of ``s_axis_tdata[4]`` 12.9 ps more than the flat block
+does, and that of ``s_axis_tvalid`` 8.7 ps more, so the model check, which allows 10 ps of optimism,
+fails on this level and did not go on to the other two corners. A chip flow that times the block through
+its model must add 13 ps of hold margin at those two inputs, or time the block flat with its netlist and
+SPEF. Every other port slack at the slow corner came within 59.5 ps of the flat block's.
 
 The five-macro derivative
 =========================
@@ -202,9 +204,9 @@ The function at the ports is the compact derivative's, cycle for cycle, except w
 meets a partial store to its word. The read then waits, at most two cycles, and a partial store that
 meets a read that has already waited two cycles is squashed and replayed in its thread's next slot
 (interface specification, "Five-macro derivative"). The reply's beats and order are those of the compact
-derivative, and each word is the value that it holds in the cycle in which its read is issued. ``scan_en`` holds every
-clock gate open, so scan shifts through all four chains. The workload power at the typical corner is
-60.9 mW, an estimate because the SRAMs have typical views only.
+derivative, and each word is the value that it holds in the cycle in which its read is issued.
+``scan_en`` holds every clock gate open, so scan shifts through all four chains. The workload power at
+the typical corner is 61.4 mW, an estimate because the SRAMs have typical views only.
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +215,15 @@ clock gate open, so scan shifts through all four chains. The workload power at t
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 2.737
-     - 2.853
+     - 2.966
+     - 3.232
    * - tt_025C_1v80
-     - 1.496
-     - 1.538
+     - 1.629
+     - 1.747
    * - ff_n40C_1v95
-     - 0.985
-     - 1.003
+     - 1.080
+     - 1.151
 
 The arrivals are those of the registers that the hand-off constraints take as reference, and every port
-slack through the derivative's timing models came within 10.7 ps of the flat block's, at most 2.7 ps of
-it on the optimistic side (run handoff-7).
+slack through the derivative's timing models came within 6.7 ps of the flat block's, at most 4.2 ps of
+it on the optimistic side (run handoff-8).

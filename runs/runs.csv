@@ -119,3 +119,4 @@ route-t6-6,815cec3,6,A0 with the new pins and parser and the A1 preparation to G
 eco-a1-2,815cec3,6,A1 metal change on route-t6-6 and final report without A0's margin,1.46,0,0.10,,0,,runs/port_faults.rst
 signoff-14,815cec3,6,recording run on route-t6-6 (A0; SIGNOFF PASS: 29 passed; 85.207 mW),2.334,0,0.100,,0,339830,runs/port_faults.rst
 signoff-a1-10,815cec3,6,recording run on eco-a1-2 (A1; SIGNOFF PASS: 30 passed; 85.237 mW),1.581,0,0.100,,0,339830,runs/port_faults.rst
+handoff-8,709fbbc,6,make handoff on the recording runs' layouts: every view built and checked except the compact derivative's model check (hold of s_axis_tdata[4] 12.9 ps optimistic at ss); the five-macro derivative's views built after that stop,,,,,,,runs/port_faults.rst

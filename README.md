@@ -91,8 +91,11 @@ Closed:
 
 Open:
 
-- No release run has been made of these commits yet, and the hand-off views of the new layouts have not
-  been built.
+- No release run has been made of these commits yet.
+- The compact derivative's timing model at the slow corner gives the hold slack of `s_axis_tdata[4]`
+  12.9 ps more than the flat block does, over the model check's 10 ps, so `make handoff` stops there
+  (handoff-8). The integration notes give the margin that a chip flow must add. The other levels' views
+  pass their checks.
 - The A1 port-0 margin of 3.3 ns rests on one trial's cost of 2.89 ns; only A1's sign-off checks that
   it holds.
 - The locked testbench never takes the five-macro derivative's forwarding branch, because its same-word
