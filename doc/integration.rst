@@ -185,9 +185,10 @@ typical views only, against 85.2 mW for A0.
 The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-8).
 At the slow corner the model gives the hold slack of ``s_axis_tdata[4]`` 12.9 ps more than the flat block
 does, and that of ``s_axis_tvalid`` 8.7 ps more, so the model check, which allows 10 ps of optimism,
-fails on this level and did not go on to the other two corners. A chip flow that times the block through
-its model must add 13 ps of hold margin at those two inputs, or time the block flat with its netlist and
-SPEF. Every other port slack at the slow corner came within 59.5 ps of the flat block's.
+fails on this level. A chip flow that times the block through its model must add 13 ps of hold margin at
+those two inputs at the slow corner, or time the block flat with its netlist and SPEF. Every other port
+slack at the slow corner came within 59.5 ps of the flat block's. At the typical and fast corners, which
+the check reached only when run on its own, every port came within 7.9 ps, at most 7.7 ps optimistic.
 
 The five-macro derivative
 =========================
