@@ -120,3 +120,9 @@ eco-a1-2,815cec3,6,A1 metal change on route-t6-6 and final report without A0's m
 signoff-14,815cec3,6,recording run on route-t6-6 (A0; SIGNOFF PASS: 29 passed; 85.207 mW),2.334,0,0.100,,0,339830,runs/port_faults.rst
 signoff-a1-10,815cec3,6,recording run on eco-a1-2 (A1; SIGNOFF PASS: 30 passed; 85.237 mW),1.581,0,0.100,,0,339830,runs/port_faults.rst
 handoff-8,709fbbc,6,make handoff on the recording runs' layouts: every view built and checked except the compact derivative's model check (hold of s_axis_tdata[4] 12.9 ps optimistic at ss); the five-macro derivative's views built after that stop,,,,,,,runs/port_faults.rst
+signoff-15,13d946f,6,make release on a clean checkout (A0; PASS: 30 passed),2.334,0,0.100,,0,339830,runs/release_1_7.rst
+signoff-a1-11,13d946f,6,make release on a clean checkout (A1; PASS: 31 passed),1.581,0,0.100,,0,339830,runs/release_1_7.rst
+g100-signoff-10,13d946f,6,make release on a clean checkout (grade; PASS: 30 passed),0.659,0,0.112,,0,345436,runs/release_1_7.rst
+compact-signoff-10,13d946f,6,make release on a clean checkout (compact derivative; PASS: 30 passed; 65.033 mW),1.770,0,0.094,,0,329806,runs/release_1_7.rst
+five-macro-signoff-7,13d946f,6,make release on a clean checkout (five-macro derivative; PASS: 30 passed; 61.400 mW),2.052,0,0.115,,0,328733,runs/release_1_7.rst
+handoff-9,13d946f,6,make handoff on the release clone: A0's A1's and the grade's views built and checked; stopped at the compact derivative's model check (s_axis_tdata[4] hold 12.9 ps optimistic at ss),,,,,,,runs/release_1_7.rst

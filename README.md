@@ -27,7 +27,8 @@ signoff-a1-10 (the change of eco-a1-2 on that layout), the grade's from g100-sig
 g100-layout-4, commit 78ab1a4), the compact derivative's from compact-signoff-9 (layout
 compact-halo-layout-2, commit 78ab1a4) and the five-macro derivative's from five-macro-signoff-6 (layout
 five-macro-layout-5, commit 78ab1a4), unless another run is named (runs/port_faults.rst). These are the
-first layouts with the mended parser, the five-macro read's bound and the south pin row at 15.18 um. The
+first layouts with the mended parser, the five-macro read's bound and the south pin row at 15.18 um.
+Release 1.7 gave the same figures at every level to the last digit, from files equal byte for byte. The
 run table is runs/runs.csv. Figures that rest on the SRAMs' typical-only Liberty (macro timing, power, IR
 drop) are estimates.
 
@@ -70,8 +71,9 @@ g100-signoff-9, compact-signoff-9 and five-macro-signoff-6 give SIGNOFF PASS wit
 (65.033 mW and 61.400 mW of workload power, setup +1.770 ns and +2.052 ns). The new A0 layout needed three
 measures for the A1 metal change to meet its limits again: hook drivers of drive strength 4, larger
 spares where A1 takes over a cut net, and a 3.3 ns repair margin on the port-0 path; A1 now has +1.581 ns
-of setup slack (eco/a1/README.rst). The last release run is release 1.6 (commit 3b3cf4d), which predates
-these mends.
+of setup slack (eco/a1/README.rst). Release 1.7 (commit 13d946f) signs off all five levels: `make release`
+on a clean checkout gave SIGNOFF PASS at each of them under the release bars with 36 of 36 steps passing
+(runs/release_1_7.rst).
 
 Closed:
 
@@ -91,7 +93,6 @@ Closed:
 
 Open:
 
-- No release run has been made of these commits yet.
 - The compact derivative's timing model at the slow corner gives the hold slack of `s_axis_tdata[4]`
   12.9 ps more than the flat block does, over the model check's 10 ps, so `make handoff` stops there
   (handoff-8). The integration notes give the margin that a chip flow must add. The other levels' views
@@ -123,6 +124,7 @@ Open:
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.7 | 13d946f | all five levels signed off, with the mended parser, the five-macro read's bound, A0's south pin row inside the core and A1 on the new A0 | runs/release_1_7.rst |
 | 1.6 | 3b3cf4d | all five levels signed off, with the five-macro derivative and the compact derivative's strap halo | runs/release_1_6.rst |
 | 1.5 | 6f566a4 | all four levels signed off, the compact derivative with its power patch | runs/release_1_5.rst |
 | 1.4 | 368e6bd | all four levels signed off, with the compact derivative | runs/release_1_4.rst |
