@@ -96,8 +96,7 @@ Open:
 - The compact derivative's timing model at the slow corner gives the hold slack of `s_axis_tdata[4]`
   12.9 ps more than the flat block does, over the model check's 10 ps, so `make handoff` stops there
   (handoff-8, and handoff-9 in the release clone). The integration notes give the margin that a chip flow
-  must add. The other levels' views
-  pass their checks.
+  must add. The other levels' views pass their checks.
 - The A1 port-0 margin of 3.3 ns rests on one trial's cost of 2.89 ns; only A1's sign-off checks that
   it holds.
 - The locked testbench never takes the five-macro derivative's forwarding branch, because its same-word
