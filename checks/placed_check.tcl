@@ -369,6 +369,44 @@ pin_row south_pin_row [lmap pin $south {expr {[lindex $pin 0] + [lindex $pin 2] 
 pin_row west_pin_row [lmap pin $west {expr {[lindex $pin 0] - [lindex $pin 2] / 2}}] \
   [$core yMin] [$core yMax] [setting WEST_PIN_PITCH]
 
+# a buffer beside each input pin: every input other than the clocks that has a load drives exactly one
+# cell, of the flow's port buffer master, with its centre at most 20 um from the pin's centre (diodes on
+# the net aside)
+set port_reach 20.0
+set port_inputs 0
+set port_faults {}
+set port_worst 0.0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk}
+      || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  incr port_inputs
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set inst [lindex $loads 0]
+  set cell_box [$inst getBBox]
+  set distance [microns [expr {abs(([$cell_box xMin] + [$cell_box xMax]) - ([$pin_box xMin] + [$pin_box xMax])) / 2 \
+    + abs(([$cell_box yMin] + [$cell_box yMax]) - ([$pin_box yMin] + [$pin_box yMax])) / 2}]]
+  if {[llength $loads] != 1 || [[$inst getMaster] getName] ne [setting PORT_BUFFER_CELL] || $distance > $port_reach} {
+    lappend port_faults [format "%s (%d loads, first %s %s at %.1f um)" [$bterm getName] [llength $loads] \
+      [$inst getName] [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""] $distance]
+  } else {
+    set port_worst [expr {max($port_worst, $distance)}]
+  }
+}
+judge port_buffers [expr {$port_inputs > 0 && [llength $port_faults] == 0}] \
+  [format "%d inputs, %d without a lone port buffer within %.0f um%s, farthest buffer %.1f um" $port_inputs \
+    [llength $port_faults] $port_reach [expr {[llength $port_faults] ? ": [lrange $port_faults 0 4]" : ""}] $port_worst]
+
 # routing layers
 set low [[$tech findLayer [setting MIN_ROUTING_LAYER]] getRoutingLevel]
 set high [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]

@@ -84,6 +84,8 @@ export SKIP_REPORT_METRICS = 1
 # flow then skips its placement without pins.
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+# and then a buffer fixed beside each input pin other than the clocks (flow/port_buffers.tcl)
+export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 
 # tie-cell padding before every legalization; the tree and routing hooks set it too
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl

@@ -284,7 +284,10 @@ while {[llength $loads] > 1} {
 }
 puts "scan stitch: scan_en tree of $buffers buffers in $level levels, $removed earlier buffers removed"
 
-# spares, lockup latches and scan_en buffers are new instances with floating supply pins
+# a buffer beside each input pin, after the chains have taken their scan_in ports
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# spares, lockup latches, scan_en buffers and port buffers are new instances with floating supply pins
 global_connect
 
 # the lockup latches exist only now, so the constraints that bound them are read again
