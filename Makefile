@@ -166,7 +166,7 @@ signoff-g100-xcheck: g100-xcheck
 
 signoff-g100-spares: g100-spares
 
-signoff-g100-clocks: g100-clock-report
+signoff-g100-clocks: g100-clock-report g100-clock-report-cases
 
 # the compact derivative: its own synthesis and layout, its sign-off, and the project's own checks
 signoff-compact-layout: compact-layout

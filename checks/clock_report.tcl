@@ -2,6 +2,20 @@ set corners {slow fast}
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.25}]
 set max_macro_offset [expr {[info exists ::env(CLOCK_MAX_MACRO_OFFSET)] ? $::env(CLOCK_MAX_MACRO_OFFSET) : 0.25}]
 
+# Where CLOCK_PENDING names a file and CLOCK_PENDING_ROW one of its rows, that row states core_clk's mean
+# insertion at the slow corner ("at N ns on average at the slow corner"), and a later layout may not exceed
+# it. A missing row or figure fails the report.
+set pending_limit ""
+if {[info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+  set channel [open $::env(CLOCK_PENDING)]
+  set rows [lsearch -all -inline -regexp [split [read $channel] "\n"] "^$::env(CLOCK_PENDING_ROW)\\s"]
+  close $channel
+  if {[llength $rows] != 1 || ![regexp {at ([0-9]+\.[0-9]+) ns on average at the slow corner} [lindex $rows 0] -> pending_limit]} {
+    puts "FAIL no mean insertion stated in row $::env(CLOCK_PENDING_ROW) of $::env(CLOCK_PENDING)"
+    exit 1
+  }
+}
+
 # design and libraries
 define_corners {*}$corners
 foreach corner $corners {
@@ -153,6 +167,15 @@ foreach {name sinks tree_cells} $networks {
 
     lassign [stats $flops] count min mean max spread
     dict lappend means $corner $name $mean
+    if {$pending_limit ne "" && $name eq "core_clk" && $corner eq "slow"} {
+      set stated [format %.3f $mean]
+      puts [format "%-9s %-6s mean %s ns against %s ns stated in row %s" $name $corner $stated $pending_limit \
+        $::env(CLOCK_PENDING_ROW)]
+      if {$stated > $pending_limit} {
+        lappend failures [format "%s at %s: mean insertion %s ns, over the %s ns that row %s states" $name $corner \
+          $stated $pending_limit $::env(CLOCK_PENDING_ROW)]
+      }
+    }
     if {$count > 0 && $spread > $max_skew} {
       lappend failures [format "%s at %s: flop arrivals spread over %.3f ns, over %.3f" $name $corner $spread $max_skew]
     }
