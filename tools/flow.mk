@@ -96,8 +96,8 @@ PLACE_RESULTS := 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4
   3_5_place_dp.odb 3_place.odb 3_place.sdc
 # a flow configuration with a placement plan of its own names its scripts in PLACE_PLAN_FILES
 PLACE_PLAN_FILES ?=
-PLACE_FILES := flow/scan_stitch.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl $(PLACE_PLAN_FILES)
-PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL \
+PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl eco/a1/parts.tcl flow/padding.tcl $(PLACE_PLAN_FILES)
+PLACE_SETTINGS := PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL PORT_BUFFER_CELL \
   PRE_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN $(PLACE_PLAN_SETTINGS)
 CTS_RESULTS := 4_1_cts.odb 4_cts.odb 4_cts.sdc
 # a flow configuration with a clock tree plan of its own names its script in CTS_PLAN_FILES
@@ -171,6 +171,16 @@ pnr-check-cases: $(LAYOUT_VIEWS) $(LAYOUT_PLACED_DEF)
 	  $(LAYOUT_DIR)/old_pins.log
 	grep -q '^FAIL west_pin_row: 19 pins, .*, gaps of 12.92 14.28 um besides 13.6, 0 outside' $(LAYOUT_DIR)/old_pins.log
 	@echo "placed check failed the south row at 15.64 um and the west pin one track low, as it must"
+	python3 tests/cases/placed_check/move_port_buffer.py $(LAYOUT_PLACED_DEF) $(LAYOUT_DIR)/far_port_buffer.def \
+	  's_axis_tdata[4]' 10
+	if $(LAYOUT_CHECK_ENV) CHECK_DESIGN=$(LAYOUT_DIR)/far_port_buffer.def CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) checks/placed_check.tcl > $(LAYOUT_DIR)/far_port_buffer.log 2>&1; then \
+	  echo "placed check passed a port buffer 27 um from its pin"; exit 1; \
+	fi
+	grep '^FAIL' $(LAYOUT_DIR)/far_port_buffer.log
+	grep -q '^FAIL port_buffers: [0-9]* inputs, 1 without a lone port buffer within 20 um: {s_axis_tdata\[4\] (1 loads, first .* buf_4 at 3[0-9]\.[0-9] um)}' \
+	  $(LAYOUT_DIR)/far_port_buffer.log
+	@echo "placed check failed the port buffer moved ten rows from its pin, as it must"
 
 # the grid's straps must leave room for a met4 jog above every connected pin on a macro's top edge
 pnr-strap-check: pnr-floorplan
@@ -236,7 +246,11 @@ pnr-routed-image: pnr-final
 
 # skew and insertion delay of each clock on the routed design, extracted as sign-off does
 CLOCK_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-CLOCK_REPORT_ENV = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_SDC=$(FUNC_SDC) \
+# a level whose pending list states its core_clk insertion names the file and the row
+CLOCK_PENDING ?=
+CLOCK_PENDING_ROW ?=
+CLOCK_REPORT_ENV = CLOCK_PENDING=$(CLOCK_PENDING) CLOCK_PENDING_ROW=$(CLOCK_PENDING_ROW) \
+  CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_SDC=$(FUNC_SDC) \
   CLOCK_SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(filter %.lib,$(LAYOUT_VIEWS))" \
   CLOCK_FAST_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \

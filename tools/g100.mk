@@ -35,7 +35,7 @@ G100_LAYOUT = $(MAKE) --no-print-directory -f Makefile LAYOUT_DIR=$(G100_LAYOUT_
   FUNC_SDC=$(G100_FUNC_SDC) FLOW_CONFIG=$(G100_FLOW_CONFIG) FLOW_CONFIG_FILES="flow/config.mk $(G100_FLOW_CONFIG)" \
   CTS_PLAN_FILES="flow/cts_100mhz.tcl flow/cts_repair_100mhz.tcl" ROUTE_PLAN_FILES= ROUTE_PLAN_SETTINGS=
 
-.PHONY: g100-place g100-cts g100-grt g100-final g100-gds g100-routed-image g100-clock-report
+.PHONY: g100-place g100-cts g100-grt g100-final g100-gds g100-routed-image g100-clock-report g100-clock-report-cases
 
 g100-place: $(G100_NETLIST)
 	$(G100_LAYOUT) pnr-def pnr-check
@@ -55,8 +55,28 @@ g100-gds: $(G100_NETLIST)
 g100-routed-image: $(G100_NETLIST)
 	$(G100_LAYOUT) pnr-routed-image
 
+# the mean insertion at the slow corner may not exceed the figure that the grade's pending row states
+G100_CLOCK_PENDING := CLOCK_PENDING=tb/pending CLOCK_PENDING_ROW=g100-clock-insertion
+
 g100-clock-report: $(G100_NETLIST)
-	$(G100_LAYOUT) clock-report
+	$(G100_LAYOUT) clock-report $(G100_CLOCK_PENDING)
+
+# the report must fail once the row states a figure 0.1 ns under the layout's mean
+G100_CLOCK_CASE_DIR := $(G100_DIR)/clock_case
+g100-clock-report-cases: g100-clock-report
+	mkdir -p $(G100_CLOCK_CASE_DIR)
+	mean=$$(sed -n 's/^core_clk  *slow  *all flops  *[0-9]*  *[0-9.]*  *\([0-9.]*\) .*/\1/p' $(G100_LAYOUT_DIR)/clock_report.log); \
+	  test -n "$$mean" || { echo "no core_clk mean in $(G100_LAYOUT_DIR)/clock_report.log"; exit 1; }; \
+	  low=$$(python3 -c "print(f'{$$mean - 0.1:.3f}')"); \
+	  sed "s/at [0-9.]* ns on average at the slow corner/at $$low ns on average at the slow corner/" tb/pending \
+	    > $(G100_CLOCK_CASE_DIR)/pending; \
+	  if $(G100_LAYOUT) clock-report CLOCK_PENDING=$(G100_CLOCK_CASE_DIR)/pending CLOCK_PENDING_ROW=g100-clock-insertion \
+	    > $(G100_CLOCK_CASE_DIR)/report.log 2>&1; then \
+	    echo "clock report passed a mean over the stated $$low ns"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL core_clk at slow: mean insertion $$mean ns, over the $$low ns that row g100-clock-insertion states" \
+	    $(G100_CLOCK_CASE_DIR)/report.log || { tail -5 $(G100_CLOCK_CASE_DIR)/report.log; exit 1; }; \
+	  echo "clock report failed the mean of $$mean ns against a stated $$low ns, as it must"
 
 # the design description for sign-off: the patched RTL, the bench and runs of A0 with the replay run,
 # core_clk at the grade's period, and the grade's flow
