@@ -2,9 +2,9 @@
 #
 # Each input port other than the two clocks drives one buffer, fixed at the free row site nearest its pin,
 # and nothing else. The wire between pin and buffer is then a few microns long, so the hand-off timing
-# model, which sees the port as a lumped capacitance driven by the chip, times the port as the flat block
-# does. Left to the placer and to repair, the first cell of an input can sit 600 um from its pin, and the
-# model then gave one input's hold slack 12.9 ps more than the flat block.
+# model, which sees the port as a lumped capacitance driven by the chip and times the block behind it from
+# an ideal ramp at the pin, times the port as the flat block does. A long RC wire between the pin and the
+# first cell makes the model's hold optimistic.
 # The buffer and the port's net are dont_touch, so that repair neither removes the buffer nor puts a cell
 # between it and the pin; the net behind it is repaired as any other.
 
