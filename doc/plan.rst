@@ -287,6 +287,11 @@ Budgets
 Floorplan
 =========
 
+Every input other than the two clocks drives one buf_4, fixed at the free row site nearest its pin and
+kept from repair, at every level. A port is then a buffer's input a few microns from the pin, and the
+hand-off timing model, which sees the port as a lumped load driven from the chip, times it as the flat
+block does.
+
 Utilization is the synthesized standard-cell area plus the macro area, over the core area, at the
 floorplan before taps, scan and buffering. It is 45%. The macros take 1,666,708 um2, and the six-thread
 netlist 242,714 um2 of cells, so the core needs 4,243,160 um2. At 1.25:1 that is 2303.0 by 1842.4 um,
@@ -467,8 +472,8 @@ registers and one beside the six register-file clock gates, which are moved to t
 registers. The tree builder builds trees of clock buffers alone below the first and behind each gate, and
 each branch is then brought within 0.1 ns of the latest one's mean arrival by clock buffers at its head.
 The aims were an insertion delay below A0's 3.4 ns and a spread of at most 0.25 ns at the registers at
-the slow corner. The tree reached 3.486 ns on average with a spread of 0.238 ns, so the first aim was
-missed by 0.09 ns (runs/speed_grade.rst). The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
+the slow corner. The tree reaches 3.460 ns on average with a spread of 0.181 ns (g100-signoff-11), so the
+first aim is missed by 0.06 ns (runs/speed_grade.rst). The grade's spares are the ordinary mix without A1's own groups, since its A1 logic is
 synthesized.
 
 Compact derivative
