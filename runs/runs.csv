@@ -126,3 +126,21 @@ g100-signoff-10,13d946f,6,make release on a clean checkout (grade; PASS: 30 pass
 compact-signoff-10,13d946f,6,make release on a clean checkout (compact derivative; PASS: 30 passed; 65.033 mW),1.770,0,0.094,,0,329806,runs/release_1_7.rst
 five-macro-signoff-7,13d946f,6,make release on a clean checkout (five-macro derivative; PASS: 30 passed; 61.400 mW),2.052,0,0.115,,0,328733,runs/release_1_7.rst
 handoff-9,13d946f,6,make handoff on the release clone: A0's A1's and the grade's views built and checked; stopped at the compact derivative's model check (s_axis_tdata[4] hold 12.9 ps optimistic at ss),,,,,,,runs/release_1_7.rst
+compact-halo-layout-3,2b1c02a work tree,6,compact derivative with a buffer beside each input pin; the scan_en tree's root taken as that port's buffer and moved to the pin (flow's report: scan_en to scan_out at +0.76),0.76,0,0.11,,0,,runs/port_buffers.rst
+compact-halo-layout-4,2b1c02a work tree,6,as compact-halo-layout-3 with new buffers except where the flow's own input buffer is the only load; hold repair put a delay cell between core_rst_n's pin and its buffer,1.91,0,0.11,,0,,runs/port_buffers.rst
+handoff-c1,2b1c02a work tree,6,the compact derivative's views on compact-halo-layout-4: model check passes at every corner (at most 2.7 ps optimistic; s_axis_tdata[4] was 12.9),,,,,,,runs/port_buffers.rst
+compact-halo-layout-5,b0ab4da,6,compact derivative with the port buffers and their nets kept from repair to GDS,1.80,0,0.10,,0,,runs/port_buffers.rst
+route-t6-7,b0ab4da,6,A0 with the port buffers to GDS (flow's report with the port-0 margin),1.82,0,0.12,,0,337790,runs/port_buffers.rst
+eco-a1-3,b0ab4da,6,A1 metal change on route-t6-7 (55 spares; 9 nets cut; 87 routed again) and final report without A0's margin,0.85,0,0.12,,0,,runs/port_buffers.rst
+g100-layout-5,b0ab4da,6,grade with the port buffers to GDS (core_clk mean 3.460 ns at ss),,,,,0,,runs/port_buffers.rst
+five-macro-layout-6,b0ab4da,6,five-macro derivative with the port buffers to GDS,1.55,0,0.12,,0,,runs/port_buffers.rst
+signoff-16,b0ab4da,6,A0 on route-t6-7 without --record (SIGNOFF FAIL: record only; setup 2.014 against the recorded 2.334),2.014,0,0.091,,0,337790,runs/port_buffers.rst
+signoff-a1-12,b0ab4da,6,A1 on eco-a1-3 without --record: stopped unjudged once signoff-16 showed that the figures must be recorded,,,,,,,runs/port_buffers.rst
+signoff-a1-13,b0ab4da,6,A1 with --record: SIGNOFF FAIL with errors; A1's design description had not been built (its layout step not run),,,,,,,runs/port_buffers.rst
+compact-signoff-11,b0ab4da,6,compact derivative on compact-halo-layout-5 without --record (SIGNOFF PASS: 30 passed; figures within the record's bands),1.986,0,0.098,,0,330945,runs/port_buffers.rst
+signoff-17,b0ab4da,6,recording run on route-t6-7 (A0; SIGNOFF PASS: 29 passed; 84.775 mW),2.014,0,0.091,,0,337790,runs/port_buffers.rst
+signoff-a1-14,b0ab4da,6,recording run on eco-a1-3 (A1; SIGNOFF PASS: 30 passed; 84.805 mW),0.835,0,0.091,,0,337790,runs/port_buffers.rst
+g100-signoff-11,b0ab4da,6,recording run on g100-layout-5 (SIGNOFF PASS: 29 passed; 101.171 mW),0.519,0,0.113,,0,344873,runs/port_buffers.rst
+compact-signoff-12,b0ab4da,6,recording run on compact-halo-layout-5 (SIGNOFF PASS: 29 passed; 65.133 mW),1.986,0,0.098,,0,330945,runs/port_buffers.rst
+five-macro-signoff-8,b0ab4da,6,recording run on five-macro-layout-6 (SIGNOFF PASS: 29 passed; 61.965 mW),1.844,0,0.128,,0,331718,runs/port_buffers.rst
+handoff-10,b0ab4da,6,make handoff on the recording runs' layouts: all five levels' views built and checked; every model within 6.6 ps optimistic and 57.3 ps pessimistic of the flat block,,,,,,,runs/port_buffers.rst
