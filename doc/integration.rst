@@ -34,7 +34,7 @@ Clocks and resets
 assumes that ``core_clk`` is the faster clock: the fabric side clears its FIFO pointers one fabric cycle
 after the core side has seen a fabric reset, which is safe only while a core cycle is shorter than a
 fabric cycle. In shift mode both come from one 20 MHz tester clock. The insertion delay of ``fab_clk``
-is matched to ``core_clk``'s inside the block (about 3.0 ns at the slow corner), so the chip should
+is matched to ``core_clk``'s inside the block (about 2.9 ns at the slow corner), so the chip should
 balance the two clock pins to each other.
 
 Each reset is synchronous to its own clock at the pin, with a 5.4 ns budget from the edge, and must last
@@ -61,23 +61,25 @@ so every port delay is one number with its clock and every exception names its c
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.051
-     - 3.233
+     - 2.841
+     - 2.963
    * - tt_025C_1v80
-     - 1.679
-     - 1.769
+     - 1.551
+     - 1.632
    * - ff_n40C_1v95
-     - 1.124
-     - 1.180
+     - 1.037
+     - 1.096
 
-The figures are A0's (run handoff-8). A1's differ by at most 2.2 ps.
+The figures are A0's (run handoff-10). A1's differ by at most 1.1 ps.
 
 The timing models are written from the routed block with its clock trees, so the chip times the ports
 against the block's own insertion delay. Their setup and hold arcs already hold the block's 5% derate,
 and their clock-to-output arcs hold nominal delays, so the chip must apply its own cell derate to the
 block's instance as to any cell. With the same derate, every port slack through A0's and A1's models came
-within 8.2 ps on the optimistic side and 28.4 ps on the pessimistic side of the flat block with its
-parasitics (run handoff-8; runs/handoff_views.rst). The netlist without supplies keeps the antenna
+within 6.2 ps on the optimistic side and 6.6 ps on the pessimistic side of the flat block with its
+parasitics (run handoff-10; runs/handoff_views.rst, runs/port_buffers.rst). Every input other than the
+two clocks drives one buf_4 within 14 um of its pin at every level, so a port's load is that buffer's
+input and a short wire, which the models' pin capacitances give. The netlist without supplies keeps the antenna
 diodes, whose pins the SPEF names.
 
 Test
@@ -127,8 +129,8 @@ no view of A0 or A1 may be mixed with it.
 hub must offer a beat in every fabric cycle for the block to ingest one word a cycle. The event outputs
 and ``core_rst_n`` keep their 5.4 ns outside, which leaves them 4.24 ns inside. The ``core_clk`` tree is
 built of clock buffers alone from a root beside the pin. Its insertion delay, matched by ``fab_clk``'s,
-is larger than A0's, so the chip balances the two pins at about 3.5 ns at the slow corner, against about
-3.1 ns for A0. The macro power in the sign-off is 7.2 mW per 512x32 and 3.6 mW per 1024x8 macro, scaled
+is larger than A0's, so the chip balances the two pins at about 3.4 ns at the slow corner, against about
+2.9 ns for A0. The macro power in the sign-off is 7.2 mW per 512x32 and 3.6 mW per 1024x8 macro, scaled
 with the clock. The spares are the ordinary mix, with none reserved for a known change.
 
 .. list-table::
@@ -138,17 +140,17 @@ with the clock. The spares are the ordinary mix, with none reserved for a known 
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.532
-     - 3.517
+     - 3.375
+     - 3.357
    * - tt_025C_1v80
-     - 1.929
-     - 1.939
+     - 1.846
+     - 1.861
    * - ff_n40C_1v95
-     - 1.275
-     - 1.291
+     - 1.222
+     - 1.248
 
-Every port slack through the grade's timing models came within 38.1 ps of the flat block's, at most
-2.7 ps of it on the optimistic side (run handoff-8).
+Every port slack through the grade's timing models came within 39.5 ps of the flat block's, at most
+3.5 ps of it on the optimistic side (run handoff-10).
 
 The compact derivative
 ======================
@@ -163,8 +165,8 @@ and no view of another level may be mixed with them.
 The derivative gates the clocks of its fourteen macro ports and sixteen FIFO entries. A gate opens in a
 cycle that uses its port or entry and, for a macro port, in the cycle after it. ``scan_en`` holds every
 gate open, so scan shifts through all four chains as in A0. The function at the ports is revision A1's,
-cycle for cycle. The workload power at the typical corner is 65.0 mW, an estimate because the SRAMs have
-typical views only, against 85.2 mW for A0.
+cycle for cycle. The workload power at the typical corner is 65.1 mW, an estimate because the SRAMs have
+typical views only, against 84.8 mW for A0.
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +175,18 @@ typical views only, against 85.2 mW for A0.
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.175
-     - 3.379
+     - 3.307
+     - 3.390
    * - tt_025C_1v80
-     - 1.730
-     - 1.815
+     - 1.806
+     - 1.819
    * - ff_n40C_1v95
-     - 1.133
-     - 1.187
+     - 1.188
+     - 1.190
 
-The arrivals are those of the registers that the hand-off constraints take as reference (run handoff-8).
-At the slow corner the model gives the hold slack of ``s_axis_tdata[4]`` 12.9 ps more than the flat block
-does, and that of ``s_axis_tvalid`` 8.7 ps more, so the model check, which allows 10 ps of optimism,
-fails on this level. A chip flow that times the block through its model must add 13 ps of hold margin at
-those two inputs at the slow corner, or time the block flat with its netlist and SPEF. Every other port
-slack at the slow corner came within 59.5 ps of the flat block's. At the typical and fast corners, which
-the check reached only when run on its own, every port came within 7.9 ps, at most 7.7 ps optimistic.
+The arrivals are those of the registers that the hand-off constraints take as reference, and every port
+slack through the derivative's timing models came within 57.3 ps of the flat block's, at most 2.0 ps of
+it on the optimistic side (run handoff-10).
 
 The five-macro derivative
 =========================
@@ -207,7 +205,7 @@ meets a read that has already waited two cycles is squashed and replayed in its 
 (interface specification, "Five-macro derivative"). The reply's beats and order are those of the compact
 derivative, and each word is the value that it holds in the cycle in which its read is issued.
 ``scan_en`` holds every clock gate open, so scan shifts through all four chains. The workload power at
-the typical corner is 61.4 mW, an estimate because the SRAMs have typical views only.
+the typical corner is 62.0 mW, an estimate because the SRAMs have typical views only.
 
 .. list-table::
    :header-rows: 1
@@ -216,15 +214,15 @@ the typical corner is 61.4 mW, an estimate because the SRAMs have typical views 
      - ``core_clk`` arrival (ns)
      - ``fab_clk`` arrival (ns)
    * - ss_100C_1v60
-     - 2.966
-     - 3.232
+     - 2.940
+     - 3.078
    * - tt_025C_1v80
-     - 1.629
-     - 1.747
+     - 1.619
+     - 1.677
    * - ff_n40C_1v95
-     - 1.080
-     - 1.151
+     - 1.070
+     - 1.110
 
 The arrivals are those of the registers that the hand-off constraints take as reference, and every port
-slack through the derivative's timing models came within 6.7 ps of the flat block's, at most 4.2 ps of
-it on the optimistic side (run handoff-8).
+slack through the derivative's timing models came within 6.8 ps of the flat block's, at most 2.2 ps of
+it on the optimistic side (run handoff-10).

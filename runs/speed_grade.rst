@@ -168,7 +168,9 @@ plan. The plan (t9), with the trunk then routed as a clock net, is g100-layout-3
      - 583
      - 608
 
-The aim of an insertion delay below A0's 3.4 ns was missed by 0.09 ns on the mean. The spread stays
+The aim of an insertion delay below A0's 3.4 ns was missed by 0.09 ns on the mean. Release 1.7's layout
+(g100-layout-4) reached 3.632 ns, and the layout with the port buffers (g100-layout-5) 3.460 ns
+(runs/port_buffers.rst). The spread stays
 inside the clock report's 0.25 ns, and fab_clk is matched to core_clk within 0.032 ns.
 
 Worst paths

@@ -141,7 +141,7 @@ ungated ``core_clk`` leaf and keeps its place in its scan chain.
 
 The spare report (``make signoff-spares``) makes this mapping on the routed A0 design and fails where a
 cell has no spare of its type within 300 um of the cells on its nets. The distances are Manhattan, in um,
-from the mean place of those cells, in the A0 layout of run route-t6-6.
+from the mean place of those cells, in the A0 layout of run route-t6-7.
 
 .. list-table::
    :header-rows: 1
@@ -155,252 +155,252 @@ from the mean place of those cells, in the A0 layout of run route-t6-6.
      - lost_q[0]
      - sdfxtp_1
      - ``spare_port_lost_q0``
-     - 10.5
+     - 22.2
    * - port
      - lost_q[1]
      - sdfxtp_1
      - ``spare_port_lost_q1``
-     - 2.9
+     - 15.0
    * - port
      - ``!ls_request`` (the A0 request, cut from its loads)
      - inv_1
      - ``spare_port_request_n``
-     - 10.2
+     - 16.9
    * - port
      - ``!(lost_q == 3 && in_valid)``
      - nand3_1
      - ``spare_port_full_n``
-     - 13.6
+     - 20.8
    * - port
      - ``ls_squash = ls_request && lost_q == 3 && in_valid``
      - nor2_1
      - ``spare_port_squash``
-     - 12.0
+     - 18.3
    * - port
      - ``ls_grant = ls_request && !ls_squash``, drives the loads of ``ls_request``
      - nor2_4
      - ``spare_port_grant``
-     - 14.5
+     - 16.3
    * - port
      - ``!(in_valid && ls_grant && !rst)``
      - nand3_1
      - ``spare_port_count_n``
-     - 10.6
+     - 13.3
    * - port
      - next ``lost_q[0]``
      - nor2_1
      - ``spare_port_next0``
-     - 7.6
+     - 11.7
    * - port
      - ``!(lost_q[1] ^ lost_q[0])``
      - xnor2_1
      - ``spare_port_same``
-     - 4.5
+     - 12.6
    * - port
      - next ``lost_q[1]``
      - nor2_1
      - ``spare_port_next1``
-     - 2.2
+     - 8.7
    * - squash
      - ``!(squash || ls_squash)``
      - nor2_1
      - ``spare_30_nor2_3``
-     - 105.0
+     - 96.9
    * - squash
      - A1 ``squash``, drives the loads of the A0 net
      - inv_1
      - ``spare_30_inv_4``
-     - 103.6
+     - 100.1
    * - flags
      - ``replay_q[0]``
      - sdfxtp_1
      - ``spare_flags_replay_q0``
-     - 16.0
+     - 16.9
    * - flags
      - ``replay_q[1]``
      - sdfxtp_1
      - ``spare_flags_replay_q1``
-     - 32.1
+     - 29.8
    * - flags
      - ``replay_q[2]``
      - sdfxtp_1
      - ``spare_flags_replay_q2``
-     - 19.2
+     - 15.5
    * - flags
      - ``replay_q[3]``
      - sdfxtp_1
      - ``spare_flags_replay_q3``
-     - 21.6
+     - 22.5
    * - flags
      - ``replay_q[4]``
      - sdfxtp_1
      - ``spare_flags_replay_q4``
-     - 11.9
+     - 12.9
    * - flags
      - ``replay_q[5]``
      - sdfxtp_1
      - ``spare_flags_replay_q5``
-     - 26.6
+     - 26.9
    * - flags
      - ``!(first_push && status_q)``
      - nand2_1
      - ``spare_flags_clear_n``
-     - 31.7
+     - 28.5
    * - flags
      - ``core_rst`` from ``core_rst_q``
      - inv_1
      - ``spare_flags_reset``
-     - 32.1
+     - 30.8
    * - flags
      - ``!msg_thread[0]``
      - inv_1
      - ``spare_flags_thread0_n``
-     - 37.2
+     - 29.4
    * - flags
      - ``!msg_thread[1]``
      - inv_1
      - ``spare_flags_thread1_n``
-     - 10.0
+     - 10.3
    * - flags
      - ``!msg_thread[2]``
      - inv_1
      - ``spare_flags_thread2_n``
-     - 5.5
+     - 13.7
    * - flags
      - ``!(replay_set && msg_thread == 0)``
      - nand4_1
      - ``spare_flags_set0_n``
-     - 15.0
+     - 15.4
    * - flags
      - ``!(replay_set && msg_thread == 1)``
      - nand4_1
      - ``spare_flags_set1_n``
-     - 16.0
+     - 16.3
    * - flags
      - ``!(replay_set && msg_thread == 2)``
      - nand4_1
      - ``spare_flags_set2_n``
-     - 18.3
+     - 18.6
    * - flags
      - ``!(replay_set && msg_thread == 3)``
      - nand4_1
      - ``spare_flags_set3_n``
-     - 22.9
+     - 23.2
    * - flags
      - ``!(replay_set && msg_thread == 4)``
      - nand4_1
      - ``spare_flags_set4_n``
-     - 20.6
+     - 20.9
    * - flags
      - ``!(replay_set && msg_thread == 5)``
      - nand4_1
      - ``spare_flags_set5_n``
-     - 28.0
+     - 34.0
    * - flags
      - ``!(replay_q[0] && !clear)``
      - nand2_1
      - ``spare_flags_hold0_n``
-     - 30.3
+     - 32.2
    * - flags
      - ``!(replay_q[1] && !clear)``
      - nand2_1
      - ``spare_flags_hold1_n``
-     - 33.5
+     - 30.8
    * - flags
      - ``!(replay_q[2] && !clear)``
      - nand2_1
      - ``spare_flags_hold2_n``
-     - 35.8
+     - 33.3
    * - flags
      - ``!(replay_q[3] && !clear)``
      - nand2_1
      - ``spare_flags_hold3_n``
-     - 33.1
+     - 35.2
    * - flags
      - ``!(replay_q[4] && !clear)``
      - nand2_1
      - ``spare_flags_hold4_n``
-     - 34.5
+     - 35.9
    * - flags
      - ``!(replay_q[5] && !clear)``
      - nand2_1
      - ``spare_flags_hold5_n``
-     - 11.4
+     - 11.7
    * - flags
      - next ``replay_q[0]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next0``
-     - 13.0
+     - 13.3
    * - flags
      - next ``replay_q[1]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next1``
-     - 17.1
+     - 17.4
    * - flags
      - next ``replay_q[2]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next2``
-     - 18.9
+     - 19.3
    * - flags
      - next ``replay_q[3]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next3``
-     - 30.4
+     - 28.4
    * - flags
      - next ``replay_q[4]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next4``
-     - 20.8
+     - 21.1
    * - flags
      - next ``replay_q[5]``, low in a core reset
      - a21oi_1
      - ``spare_flags_next5``
-     - 24.9
+     - 25.2
    * - flags
      - status entry: ``first_push && status_q && !data_push && !null_push``
      - nor3_1
      - ``spare_flags_status``
-     - 26.8
+     - 27.1
    * - flags
      - entry bit 16 or ``replay_q[0]`` in the status entry
      - a21o_2
      - ``spare_flags_flag0``
-     - 29.3
+     - 33.3
    * - flags
      - entry bit 17 or ``replay_q[1]`` in the status entry
      - a21o_2
      - ``spare_flags_flag1``
-     - 33.9
+     - 36.5
    * - flags
      - entry bit 18 or ``replay_q[2]`` in the status entry
      - a21o_2
      - ``spare_flags_flag2``
-     - 42.6
+     - 42.9
    * - flags
      - entry bit 19 or ``replay_q[3]`` in the status entry
      - a21o_2
      - ``spare_flags_flag3``
-     - 15.0
+     - 17.1
    * - flags
      - entry bit 20 or ``replay_q[4]`` in the status entry
      - a21o_2
      - ``spare_flags_flag4``
-     - 24.2
+     - 24.5
    * - flags
      - entry bit 21 or ``replay_q[5]`` in the status entry
      - a21o_2
      - ``spare_flags_flag5``
-     - 23.3
+     - 26.8
    * - flags
      - entry bit 56 or the status entry (revision 1)
      - a21o_2
      - ``spare_flags_revision``
-     - 26.5
+     - 30.9
    * - flags
      - high input of the revision gate
      - conb_1/HI
      - ``spare_flags_tie``
-     - 44.9
+     - 39.7
 
 The squash term has no group of its own and takes a NOR2 and an inverter from the nearest band group.
 After the mapping, the two A1 groups keep an inverter, a NAND2 and a NOR2 each, and the 95 other groups
@@ -480,8 +480,8 @@ travel. The port group's reserve NOR2 repeats ``ls_squash``, so that the cell th
 port-0 path drives nothing else. Its reserve inverter carries that copy towards the squash term and the
 flag decoders, and the port group's reserve NAND2 and the flags group's reserve NOR2, each with both
 inputs on one net, turn it back near its loads. The flags group's reserve inverter and NAND2 buffer the
-status select for the seven entry-bit gates. In run eco-a1-2 the stage used 55 spares, cut 9 nets and
-routed 88 again, with no routing or antenna violation.
+status select for the seven entry-bit gates. In run eco-a1-3 the stage used 55 spares, cut 9 nets and
+routed 87 again, with no routing or antenna violation.
 
 A0's layout is prepared for the change in three ways. The driver of every hook net has drive strength 4
 and is kept from optimization (flow/spares.tcl), because a hook net gets no buffer and the spares on it
@@ -495,7 +495,7 @@ into them. A1's own report times those paths against the period.
 .. list-table::
    :header-rows: 1
 
-   * - Check (run eco-a1-2)
+   * - Check (run eco-a1-3)
      - Result
    * - equivalence of the routed A1 netlist with the patched RTL (``make a1-equiv``)
      - equivalent, with ``scan_en`` held low and ``scan_out`` taken off both
@@ -508,7 +508,7 @@ into them. A1's own report times those paths against the period.
    * - four-state reset check on the A1 netlist (``make a1-xcheck``)
      - no control output unknown after reset
    * - worst slack in the flow's final report, slow corner, repair constraints
-     - setup +1.46 ns (A0 +2.03 ns with the port-0 margin), hold +0.10 ns (A0 +0.10 ns)
+     - setup +0.85 ns (A0 +1.82 ns with the port-0 margin), hold +0.12 ns (A0 +0.12 ns)
 
 The first version of the stage hung the new loads on the roots of ``core_rst_q`` and ``ls_squash``, and
 the port-0 path missed setup by 5.97 ns on slews of over 3 ns. Taking the nearest copy of each read net
