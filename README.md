@@ -69,6 +69,7 @@ builds and checks the views of all five levels. The grade's core_clk tree reache
 signoff-17, signoff-a1-14, g100-signoff-11, compact-signoff-12 and five-macro-signoff-8 give SIGNOFF PASS
 with the derivatives' goals (65.133 mW and 61.965 mW of workload power, setup +1.986 ns and +1.844 ns).
 A1 has +0.835 ns of setup slack on the port-0 path with A0's 3.3 ns repair margin (eco/a1/README.rst).
+Every ECO script and metal patch is still used by the new layouts, so none was moved out of the build.
 Release 1.7 (commit 13d946f) is the last release; its layouts are those before the port buffers
 (runs/release_1_7.rst).
 
