@@ -156,8 +156,8 @@ clock gates against stricter SRAM models with that test's five bad cases and the
 vD's grid as its bad case, and the five-macro derivative through placement with its placed-design check
 and that check's bad cases, its spare report, the port band and row crossing counts' bad cases, the strap
 check, its early sign-off, the equivalence of its placed netlist with its patched RTL, and the banked data
-memory's unit test with its eight bad cases. On a clean clone of commit 13d946f, with an empty home
-folder and a release run on the same machine, `bash .ci/run` passed its 12 steps in 13.4 minutes.
+memory's unit test with its eight bad cases. On a clean clone of commit 186c547, with an empty home
+folder and a release run on the same machine, `bash .ci/run` passed its 12 steps in 12.9 minutes.
 
 | Target | What it does |
 |---|---|
