@@ -144,3 +144,9 @@ g100-signoff-11,b0ab4da,6,recording run on g100-layout-5 (SIGNOFF PASS: 29 passe
 compact-signoff-12,b0ab4da,6,recording run on compact-halo-layout-5 (SIGNOFF PASS: 29 passed; 65.133 mW),1.986,0,0.098,,0,330945,runs/port_buffers.rst
 five-macro-signoff-8,b0ab4da,6,recording run on five-macro-layout-6 (SIGNOFF PASS: 29 passed; 61.965 mW),1.844,0,0.128,,0,331718,runs/port_buffers.rst
 handoff-10,b0ab4da,6,make handoff on the recording runs' layouts: all five levels' views built and checked; every model within 6.6 ps optimistic and 57.3 ps pessimistic of the flat block,,,,,,,runs/port_buffers.rst
+signoff-18,186c547,6,make release on a clean checkout (A0; PASS: 30 passed),2.014,0,0.091,,0,337790,runs/release_1_8.rst
+signoff-a1-15,186c547,6,make release on a clean checkout (A1; PASS: 31 passed),0.835,0,0.091,,0,337790,runs/release_1_8.rst
+g100-signoff-12,186c547,6,make release on a clean checkout (grade; PASS: 30 passed),0.519,0,0.113,,0,344873,runs/release_1_8.rst
+compact-signoff-13,186c547,6,make release on a clean checkout (compact derivative; PASS: 30 passed; 65.133 mW),1.986,0,0.098,,0,330945,runs/release_1_8.rst
+five-macro-signoff-9,186c547,6,make release on a clean checkout (five-macro derivative; PASS: 30 passed; 61.965 mW),1.844,0,0.128,,0,331718,runs/release_1_8.rst
+handoff-11,186c547,6,make handoff on the release clone: all five levels' views built and checked in one run; every figure as handoff-10,,,,,,,runs/release_1_8.rst

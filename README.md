@@ -70,8 +70,9 @@ signoff-17, signoff-a1-14, g100-signoff-11, compact-signoff-12 and five-macro-si
 with the derivatives' goals (65.133 mW and 61.965 mW of workload power, setup +1.986 ns and +1.844 ns).
 A1 has +0.835 ns of setup slack on the port-0 path with A0's 3.3 ns repair margin (eco/a1/README.rst).
 Every ECO script and metal patch is still used by the new layouts, so none was moved out of the build.
-Release 1.7 (commit 13d946f) is the last release; its layouts are those before the port buffers
-(runs/release_1_7.rst).
+Release 1.8 (commit 186c547) signs off all five levels with the port buffers: `make release` on a clean
+checkout gave SIGNOFF PASS at each of them under the release bars with 36 of 36 steps passing, from files
+equal byte for byte to the recording runs' (runs/release_1_8.rst).
 
 Closed:
 
@@ -127,6 +128,7 @@ Open:
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.8 | 186c547 | all five levels signed off, with a buffer fixed beside each input pin, the compact derivative's hand-off model within its check and the grade's clock at 3.460 ns | runs/release_1_8.rst |
 | 1.7 | 13d946f | all five levels signed off, with the mended parser, the five-macro read's bound, A0's south pin row inside the core and A1 on the new A0 | runs/release_1_7.rst |
 | 1.6 | 3b3cf4d | all five levels signed off, with the five-macro derivative and the compact derivative's strap halo | runs/release_1_6.rst |
 | 1.5 | 6f566a4 | all four levels signed off, the compact derivative with its power patch | runs/release_1_5.rst |
