@@ -63,7 +63,7 @@ Every input other than the two clocks now drives one buffer, fixed beside its pi
 all five levels are laid out again and signed off (runs/port_buffers.rst). With the first cell of an
 input up to 600 um from its pin, the compact derivative's hand-off timing model had given the hold slack
 of `s_axis_tdata[4]` 12.9 ps more than the flat block at the slow corner; now every level's models come
-within 6.6 ps of the flat block on the optimistic side at every corner, and `make handoff` (handoff-10)
+within 6.2 ps of the flat block on the optimistic side at every corner, and `make handoff` (handoff-10)
 builds and checks the views of all five levels. The grade's core_clk tree reaches the registers at
 3.460 ns on average at the slow corner, under release 1.6's 3.486 ns. The five recording runs
 signoff-17, signoff-a1-14, g100-signoff-11, compact-signoff-12 and five-macro-signoff-8 give SIGNOFF PASS
